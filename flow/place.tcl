@@ -270,10 +270,9 @@ foreach name $rgmii_clock_pins {
 close $lane_list
 puts "hand placed: [llength $hand_placed] cells beside the RGMII pins"
 
-# Global placement around the fixed RGMII cells. It is not timing driven,
-# because the scan data pins are still open.
+# Global placement around the fixed RGMII cells
 set_placement_padding -masters $mux_padding_masters -left $mux_padding_sites -right $mux_padding_sites
-global_placement -density $place_density
+global_placement -timing_driven -density $place_density
 
 # Scan chains by location
 source $::env(FLOW_DIR)/scan_stitch.tcl
@@ -300,7 +299,11 @@ detailed_placement
 check_placement
 
 # Timing at the slow corner
+# The transmit lanes are timed against TXC, which their own clk_tx flops
+# launch, so that relation only holds with both sides propagated. The other
+# clocks stay ideal until the tree is built.
 estimate_parasitics -placement
+set_propagated_clock [get_clocks {clk_tx txc_a txc_b}]
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/place_setup.txt
 report_checks -path_delay min -group_path_count 10 > $reports/place_hold.txt
 set worst [worst_slack -max]

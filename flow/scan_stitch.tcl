@@ -6,8 +6,8 @@
 # the core, each strip walked up its west half and down its east half so that
 # a chain starts and ends near the south edge. Within a root the falling-edge
 # group stands between the first rising flop and the rest of the rising
-# group, which needs no latch. Between roots a lockup latch holds the data for
-# half a cycle of the clock that launched it.
+# group. A lockup latch holds the data for half a cycle of the clock that
+# launched it between roots and after that first rising flop.
 
 proc location {inst} {
   global dbu
@@ -274,7 +274,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set chain_latches 0
   foreach member $members {
     lassign $member key flop
-    if {$previous_key ne {} && [lindex $key 0] ne [lindex $previous_key 0]} {
+    # A rising flop followed by a falling one of the same clock would pass its
+    # data on within the same cycle, so the latch stands there too.
+    set root_change [expr {$previous_key ne {} && [lindex $key 0] ne [lindex $previous_key 0]}]
+    set rise_to_fall [expr {$previous_key ne {} && !$root_change
+                            && [lindex $previous_key 1] eq "rise" && [lindex $key 1] eq "fall"}]
+    if {$root_change || $rise_to_fall} {
       set latch [odb::dbInst_create $block [$db findMaster $lockup_latch] "scan_lockup_${chain}_$chain_latches"]
       set latch_net [odb::dbNet_create $block "scan_lockup_${chain}_${chain_latches}_q"]
       [$latch findITerm D] connect $previous_net

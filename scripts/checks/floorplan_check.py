@@ -501,7 +501,7 @@ class Checker:
                     if root != previous[0] and not latched:
                         self.fail("chain %d changes from %s to %s without a lockup latch, at %s"
                                   % (chain, previous[0], root, name))
-                    if root == previous[0] and not previous[1] and inverted:
+                    if root == previous[0] and not previous[1] and inverted and not latched:
                         self.fail("chain %d goes from a rising to a falling flop at %s" % (chain, name))
                 previous = (root, inverted)
                 latched = False
