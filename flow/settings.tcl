@@ -29,12 +29,11 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 # Floorplan stage
 
 # Die and tracks
-# The utilization target holds for the placed block. Scan flops are swapped in
-# before the core is sized, and placement's port and repair buffers added 7% to
-# that cell area in the layout of commit 550b191, so 6% keeps the placed block
-# just above the target.
+# The utilization target holds for the routed block. Scan flops are swapped in
+# before the core is sized, and the clock tree, repair buffers and antenna
+# diodes added 10% to that cell area in the first routed run.
 set utilization 0.56
-set cell_growth 1.06
+set cell_growth 1.10
 set aspect_ratio 1.4
 set site CoreSite
 set core_margin_x 10.08

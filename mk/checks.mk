@@ -8,14 +8,13 @@ CHECK_CPUS ?= 0-3
 CHECK_TIMEOUT ?= 3600
 
 # Layout and parasitics
-CHECK_DB ?= $(PNR_DIR)/5_final.odb
-CHECK_SPEF ?= $(PNR_DIR)/5_final.spef
-CHECK_SPEF_SLOW ?= $(CHECK_SPEF)
-CHECK_SPEF_FAST ?= $(CHECK_SPEF)
+CHECK_DB ?= $(PNR_DIR)/6_eco.odb
+CHECK_SPEF_SLOW ?= $(PNR_DIR)/6_eco.slow.spef
+CHECK_SPEF_FAST ?= $(PNR_DIR)/6_eco.fast.spef
 CHECK_SDC ?= constraints/func.sdc
 
 # Scan shift of the final netlist
-CHECK_NETLIST ?= $(PNR_DIR)/5_final.v
+CHECK_NETLIST ?= $(PNR_DIR)/6_eco.v
 CHECK_CHAINS ?= $(PNR_DIR)/scan_chains.txt
 
 # Four-state run after reset: the RTL, or a netlist when XPROP_NETLIST is set

@@ -9,8 +9,11 @@ import sys
 from collections import defaultdict
 
 # Targets of the specification (Floorplan and Test)
+# The utilization target holds for the routed block. Clock trees and repair add about two points after placement
+# (54.9% placed and 56.7% routed at the second whole sign-off), so the placed block stands up to three points under it.
 UTILIZATION_PCT = 56.0
-UTILIZATION_ROOM_PCT = 6.0
+UTILIZATION_PLACED_ROOM_PCT = 3.0
+UTILIZATION_PLACED_OVER_PCT = 0.5
 HALO_UM = 40.0
 MIN_CHANNEL_UM = 80.0
 SCAN_CHAINS = 8
@@ -267,10 +270,12 @@ class Checker:
         utilization = 100.0 * (cells + macros) / core_area
         self.note("utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)"
                   % (utilization, cells, macros, core_area))
-        if utilization < UTILIZATION_PCT - 0.5:
-            self.fail("utilization %.1f%% is under the %.0f%% target: the core is too large" % (utilization, UTILIZATION_PCT))
-        if utilization > UTILIZATION_PCT + UTILIZATION_ROOM_PCT:
-            self.fail("utilization %.1f%% leaves no room for the clock tree and repair" % utilization)
+        if utilization < UTILIZATION_PCT - UTILIZATION_PLACED_ROOM_PCT:
+            self.fail("utilization %.1f%% is too far under the %.0f%% target: the core is too large"
+                      % (utilization, UTILIZATION_PCT))
+        if utilization > UTILIZATION_PCT + UTILIZATION_PLACED_OVER_PCT:
+            self.fail("utilization %.1f%% leaves no room for the clock tree and repair under the %.0f%% target"
+                      % (utilization, UTILIZATION_PCT))
 
     def macro_roles(self):
         roles = {}
