@@ -22,7 +22,7 @@ Register file, worst (ns)                -6.747        -0.429
 TX buffer allocators, worst (ns)         -3.771        -0.631
 Host ingress, worst (ns)                 -3.593        -0.566
 Transmit lanes, worst (ns)               -0.526        -0.175
-Endpoints under -0.4 ns                  1,820         about 200
+Endpoints under -0.4 ns                  1,820         109
 =======================================  ============  ============
 
 The rest of the flow closed as before: after the ECO round setup and hold
