@@ -26,6 +26,7 @@ failed and what went unchecked.
 12  c9e9b4a             eco          -0.027      -0.079    0.000   0          0    2.53      56.7   not run                  c9e9b4a+
 13  550b191             eco          0.000       0.000     0.000   0          0    2.53      56.7   fail (one load)          c9e9b4a+
 14  550b191             eco          0.000       0.000     0.000   0          0    2.53      56.7   pass (stale pending row) 60ef06a
+15  550b191             eco          0.000       0.000     0.000   0          0    2.52      58.1   not run                  5987653
 ==  ==================  ===========  ==========  ========  ======  =========  ===  ========  =====  =======================  =========
 
 "fp" marks a cell area taken at the floorplan, after the scan swap. Run 01's
@@ -52,6 +53,7 @@ Records
 * 12_mux_inputs.rst
 * 13_single_mux.rst
 * 14_final.rst
+* 15_timing_driven.rst
 
 Whole sign-off runs
 -------------------
