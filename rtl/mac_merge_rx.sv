@@ -297,7 +297,11 @@ module mac_merge_rx (
       if (data_valid && accept) begin
         length[packet_context] <= length[packet_context] + 1'b1;
         partial_count[packet_context] <= partial_count[packet_context] + 1'b1;
-        partial[packet_context][8*partial_count[packet_context] +: 8] <= data_byte;
+        for (int b = 0; b < 3; b++) begin
+          if (partial_count[packet_context] == 2'(b)) begin
+            partial[packet_context][8*b +: 8] <= data_byte;
+          end
+        end
         if (oversize) begin
           // longer than 1,518 bytes without FCS: drop it now, the rest of the packet is ignored
           accept <= 1'b0;

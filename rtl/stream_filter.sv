@@ -422,10 +422,14 @@ module stream_filter (
         verdict_context[verdict_slot[1]] <= verdict_slot[0];
         verdict_pass[verdict_slot[1]] <= pass[verdict_slot];
         verdict_matched[verdict_slot[1]] <= matched[verdict_slot];
-        verdict_stream[8*verdict_slot[1] +: 8] <= stream[verdict_slot];
-        verdict_color[2*verdict_slot[1] +: 2] <= color[verdict_slot];
         verdict_ipv_enable[verdict_slot[1]] <= ipv_enable[verdict_slot];
-        verdict_ipv[3*verdict_slot[1] +: 3] <= ipv[verdict_slot];
+        for (int p = 0; p < 2; p++) begin
+          if (verdict_slot[1] == 1'(p)) begin
+            verdict_stream[8*p +: 8] <= stream[verdict_slot];
+            verdict_color[2*p +: 2] <= color[verdict_slot];
+            verdict_ipv[3*p +: 3] <= ipv[verdict_slot];
+          end
+        end
       end
     end
   end
