@@ -1,9 +1,10 @@
 // Register map of the block, on clk_core
 // An access arrives from axil_slave as a flipped request toggle with its fields in clk_bus flops. We take it into
-// our own flops, decode it in the next cycle and answer by flipping the acknowledge toggle, or first run it on a gate
-// list or the stream table through their request ports. Read-write registers are held here, one clock gate per byte
-// lane, and every field leaves as an output named after it. While either domain is entering reset no new request is
-// taken, and an access already taken while the bus enters reset finishes without an acknowledge.
+// our own flops, decode the address into registered lines, gather the read value in one registered word per area of
+// the die and answer by flipping the acknowledge toggle, or first run it on a gate list or the stream table through
+// their request ports. Read-write registers are held here, one clock gate per byte lane, and every field leaves as an
+// output named after it. While either domain is entering reset no new request is taken, and an access already taken
+// while the bus enters reset finishes without an acknowledge.
 module register_file #(
   parameter int QUEUE_DEPTH = 8,
   parameter int TIMESTAMP_DEPTH = 4
@@ -263,8 +264,10 @@ module register_file #(
   endfunction
 
   // ---------------------------------------------------------------- access front end
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
+    SELECT,
+    GATHER,
     DECODE,
     MEMORY_READ,
     MEMORY_GAP,
@@ -287,7 +290,6 @@ module register_file #(
   // decode of the registered address
   logic        decode;
   logic        decode_write;
-  logic        decode_read;
   logic [15:0] a;
   logic        in_port;
   logic        port;
@@ -295,22 +297,58 @@ module register_file #(
 
   assign decode = phase == DECODE;
   assign decode_write = decode & access_write;
-  assign decode_read = decode & !access_write;
   assign a = access_address;
   assign in_port = (a[15:12] == 4'h1 || a[15:12] == 4'h2) && !a[11];
   assign port = a[13];
   assign offset = a[10:0];
 
-  // Address decode from two one-hot halves, so each register needs a single AND of two lines.
-  logic [255:0] upper_line;
-  logic [63:0]  lower_line;
+  // Address lines
+  // The SELECT cycle loads a page line for each value of bits [15:8] that holds registers and a word line for bits
+  // [7:2], so every register hit after it is one AND of two flops and no decode tree sits in front of the lane gates.
+  localparam int PAGES = 9;
 
-  always_comb begin
-    upper_line = '0;
-    lower_line = '0;
-    upper_line[a[15:8]] = 1'b1;
-    lower_line[a[7:2]] = 1'b1;
+  function automatic int page_of(input logic [7:0] page);
+    case (page)
+      8'h00: return 0;
+      8'h01: return 1;
+      8'h02: return 2;
+      8'h03: return 3;
+      8'h04: return 4;
+      8'h10: return 5;
+      8'h11: return 6;
+      8'h20: return 7;
+      8'h21: return 8;
+      default: return PAGES;
+    endcase
+  endfunction
+
+  logic [PAGES-1:0] page_line;
+  logic [63:0]      word_line;
+  logic [PAGES:0]   pages;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      page_line <= '0;
+      word_line <= '0;
+    end else if (phase == SELECT) begin
+      for (int k = 0; k < PAGES; k++) begin
+        page_line[k] <= page_of(a[15:8]) == k;
+      end
+      word_line <= 64'd1 << a[7:2];
+    end
   end
+
+  // a page without registers has a line that is always 0
+  assign pages = {1'b0, page_line};
+
+  function automatic logic line_hit(input logic [PAGES:0] page_lines, input logic [63:0] word_lines,
+                                    input logic [15:0] address);
+    return page_lines[page_of(address[15:8])] & word_lines[address[7:2]];
+  endfunction
+
+  function automatic logic [15:0] port_address(input int p, input logic [10:0] port_offset);
+    return 16'h1000 + 16'(16'h1000 * p) + 16'(port_offset);
+  endfunction
 
   // byte-lane write enables of the read-write table
   logic [31:0] rw_value [RW_WORDS];
@@ -321,7 +359,7 @@ module register_file #(
     localparam logic [31:0] MASK = rw_mask(i);
     localparam logic [31:0] RESET = rw_reset(i);
 
-    assign rw_hit[i] = upper_line[ADDRESS[15:8]] & lower_line[ADDRESS[7:2]];
+    assign rw_hit[i] = line_hit(pages, word_line, ADDRESS);
 
     for (genvar b = 0; b < 4; b++) begin : g_byte
       if (MASK[8*b +: 8] != 8'd0) begin : g_lane
@@ -468,10 +506,10 @@ module register_file #(
   logic [1:0]  overflow_clear;
 
   assign interrupt_clear = {access_strobe[1] ? access_data[11:8] : 4'd0, access_strobe[0] ? access_data[7:0] : 8'd0}
-                           & {12{decode_write && a == 16'h0020}};
+                           & {12{decode_write && line_hit(pages, word_line, 16'h0020)}};
 
   for (genvar p = 0; p < 2; p++) begin : g_overflow_clear
-    assign overflow_clear[p] = command_byte0 && in_port && port == 1'(p) && offset == 11'h180 && access_data[1];
+    assign overflow_clear[p] = command_byte0 && line_hit(pages, word_line, port_address(p, 11'h180)) && access_data[1];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -501,21 +539,21 @@ module register_file #(
       irq_request <= |(interrupt_status & interrupt_enable);
 
       // command pulses
-      time_ctrl_set <= command_byte0 && a == 16'h0100 && access_data[0];
-      time_adjust_write <= value_write && a == 16'h0128;
-      servo_clear <= command_byte0 && a == 16'h0180 && access_data[1];
-      servo_offset_write <= value_write && a == 16'h0184;
-      filter_counter_clear <= command_byte0 && a == 16'h0258 && access_data[0];
-      if (value_write && a == 16'h0128) begin
+      time_ctrl_set <= command_byte0 && line_hit(pages, word_line, 16'h0100) && access_data[0];
+      time_adjust_write <= value_write && line_hit(pages, word_line, 16'h0128);
+      servo_clear <= command_byte0 && line_hit(pages, word_line, 16'h0180) && access_data[1];
+      servo_offset_write <= value_write && line_hit(pages, word_line, 16'h0184);
+      filter_counter_clear <= command_byte0 && line_hit(pages, word_line, 16'h0258) && access_data[0];
+      if (value_write && line_hit(pages, word_line, 16'h0128)) begin
         time_adjust <= merge(time_adjust, access_data, access_strobe);
       end
-      if (value_write && a == 16'h0184) begin
+      if (value_write && line_hit(pages, word_line, 16'h0184)) begin
         servo_offset <= merge(servo_offset, access_data, access_strobe);
       end
       for (int p = 0; p < 2; p++) begin
-        counter_clear[p] <= command_byte1 && in_port && port == 1'(p) && offset == 11'h000 && access_data[8];
-        config_change[p] <= command_byte0 && in_port && port == 1'(p) && offset == 11'h100 && access_data[1];
-        ts_pop[p] <= command_byte0 && in_port && port == 1'(p) && offset == 11'h190 && access_data[0];
+        counter_clear[p] <= command_byte1 && line_hit(pages, word_line, port_address(p, 11'h000)) && access_data[8];
+        config_change[p] <= command_byte0 && line_hit(pages, word_line, port_address(p, 11'h100)) && access_data[1];
+        ts_pop[p] <= command_byte0 && line_hit(pages, word_line, port_address(p, 11'h190)) && access_data[0];
 
         // Refused change requests, cleared with the port's counters. A flag says that the lower half is all ones,
         // so the two halves count with separate 16-bit chains.
@@ -532,20 +570,152 @@ module register_file #(
     end
   end
 
-  // TOD_NS returns the time of day of the decode cycle, which is the cycle that the snapshot holds.
-  assign tod_snapshot = decode_read && a == 16'h0110;
+  // A read of TOD_NS pulses the snapshot in the GATHER cycle, the cycle whose nanoseconds the read returns.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tod_snapshot <= 1'b0;
+    end else begin
+      tod_snapshot <= phase == SELECT && !access_write && a == 16'h0110;
+    end
+  end
 
   // ---------------------------------------------------------------- read values of registers
-  logic [31:0] rw_read;
-  logic [31:0] other_read;
-  logic        other_hit;
+  // The read value is gathered in the GATHER cycle into one registered word per area of the die (time and global
+  // registers, the stream filter and its meters, each port), so DECODE only ORs four flops and no single cycle runs
+  // from the address across every register.
+  localparam int SHARED_ITEMS = 22;
+  localparam int PORT_ITEMS = 20;
 
+  localparam logic [15:0] SHARED_ADDRESS [SHARED_ITEMS] = '{
+    16'h0000, 16'h0004, 16'h0008, 16'h0020, 16'h0100, 16'h0128, 16'h0184, 16'h0258, 16'h0110, 16'h0114, 16'h0118,
+    16'h011C, 16'h012C, 16'h0130, 16'h0198, 16'h019C, 16'h0240, 16'h0244, 16'h0248, 16'h024C, 16'h0250, 16'h0254
+  };
+
+  localparam logic [10:0] PORT_OFFSET [PORT_ITEMS] = '{
+    11'h000, 11'h100, 11'h190, 11'h00C, 11'h094, 11'h0B4, 11'h0D4, 11'h0F4, 11'h104, 11'h120, 11'h124, 11'h128,
+    11'h12C, 11'h130, 11'h134, 11'h138, 11'h180, 11'h184, 11'h188, 11'h18C
+  };
+
+  // read-only and write-only words, in the order of the address lists
+  logic [31:0] shared_value [SHARED_ITEMS];
+  logic [31:0] port_value [2][PORT_ITEMS];
+
+  assign shared_value[0] = 32'h5453_4E43;
+  assign shared_value[1] = 32'h0001_0000;
+  assign shared_value[2] = {16'd0, 8'(TIMESTAMP_DEPTH), 8'(QUEUE_DEPTH)};
+  assign shared_value[3] = {20'd0, interrupt_status};
+  assign shared_value[4] = '0;
+  assign shared_value[5] = '0;
+  assign shared_value[6] = '0;
+  assign shared_value[7] = '0;
+  assign shared_value[8] = time_ns;
+  assign shared_value[9] = tod_snapshot_seconds[31:0];
+  assign shared_value[10] = {16'd0, tod_snapshot_seconds[47:32]};
+  assign shared_value[11] = tod_snapshot_fraction;
+  assign shared_value[12] = {24'd0, active_increment_ns};
+  assign shared_value[13] = active_increment_fraction;
+  assign shared_value[14] = {29'd0, servo_hit_down, servo_hit_up, servo_busy};
+  assign shared_value[15] = servo_integral;
+  assign shared_value[16] = filter_passed;
+  assign shared_value[17] = filter_drop_unmatched;
+  assign shared_value[18] = filter_drop_sdu;
+  assign shared_value[19] = filter_drop_gate;
+  assign shared_value[20] = filter_drop_red;
+  assign shared_value[21] = filter_drop_yellow;
+
+  for (genvar p = 0; p < 2; p++) begin : g_port_values
+    assign port_value[p][0] = '0;
+    assign port_value[p][1] = '0;
+    assign port_value[p][2] = '0;
+    assign port_value[p][3] = {29'd0, preemption_active[p], verify_status[2*p +: 2]};
+    for (genvar s = 0; s < 4; s++) begin : g_credit
+      assign port_value[p][4 + s] = credit[32*(4*p + s) +: 32];
+    end
+    assign port_value[p][8] = {16'd0, gate_states[8*p +: 8], 5'd0, operating_list_valid[p], operating_list[p],
+                               config_pending[p]};
+    assign port_value[p][9] = config_change_errors[p];
+    assign port_value[p][10] = oper_cycle_time[32*p +: 32];
+    assign port_value[p][11] = oper_cycle_time_ext[32*p +: 32];
+    assign port_value[p][12] = {24'd0, oper_list_length[8*p +: 8]};
+    assign port_value[p][13] = oper_base_time_ns[32*p +: 32];
+    assign port_value[p][14] = oper_base_time_sec_lo[32*p +: 32];
+    assign port_value[p][15] = {16'd0, oper_base_time_sec_hi[16*p +: 16]};
+    assign port_value[p][16] = {11'd0, ts_count[5*p +: 5], ts_sequence[8*p +: 8], 3'd0, ts_class[3*p +: 3],
+                                ts_overflow[p], ts_valid[p]};
+    assign port_value[p][17] = ts_ns[32*p +: 32];
+    assign port_value[p][18] = ts_seconds[48*p +: 32];
+    assign port_value[p][19] = {16'd0, ts_seconds[48*p + 32 +: 16]};
+  end
+
+  // gather per area
+  logic [31:0] global_gather;
+  logic [31:0] filter_gather;
+  logic [31:0] port_gather [2];
+  logic [3:0]  listed;
+
+  // Each area also notes whether the address is one of its registers, so the error decision gathers like the data.
   always_comb begin
-    rw_read = '0;
+    global_gather = '0;
+    filter_gather = '0;
+    port_gather[0] = '0;
+    port_gather[1] = '0;
+    listed = '0;
     for (int i = 0; i < RW_WORDS; i++) begin
       if (rw_hit[i]) begin
-        rw_read = rw_read | rw_value[i];
+        if (i < 13) begin
+          global_gather = global_gather | rw_value[i];
+          listed[0] = 1'b1;
+        end else if (i < PORT_BASE) begin
+          filter_gather = filter_gather | rw_value[i];
+          listed[1] = 1'b1;
+        end else if (i < PORT_BASE + PORT_WORDS) begin
+          port_gather[0] = port_gather[0] | rw_value[i];
+          listed[2] = 1'b1;
+        end else begin
+          port_gather[1] = port_gather[1] | rw_value[i];
+          listed[3] = 1'b1;
+        end
       end
+    end
+    for (int k = 0; k < SHARED_ITEMS; k++) begin
+      if (line_hit(pages, word_line, SHARED_ADDRESS[k])) begin
+        if (SHARED_ADDRESS[k][15:8] == 8'h02) begin
+          filter_gather = filter_gather | shared_value[k];
+          listed[1] = 1'b1;
+        end else begin
+          global_gather = global_gather | shared_value[k];
+          listed[0] = 1'b1;
+        end
+      end
+    end
+    for (int p = 0; p < 2; p++) begin
+      for (int k = 0; k < PORT_ITEMS; k++) begin
+        if (line_hit(pages, word_line, port_address(p, PORT_OFFSET[k]))) begin
+          port_gather[p] = port_gather[p] | port_value[p][k];
+          listed[2 + p] = 1'b1;
+        end
+      end
+    end
+  end
+
+  logic [31:0] global_read;
+  logic [31:0] filter_read;
+  logic [31:0] port_read [2];
+  logic [3:0]  read_listed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      global_read <= '0;
+      filter_read <= '0;
+      port_read[0] <= '0;
+      port_read[1] <= '0;
+      read_listed <= '0;
+    end else if (phase == GATHER) begin
+      global_read <= global_gather;
+      filter_read <= filter_gather;
+      port_read[0] <= port_gather[0];
+      port_read[1] <= port_gather[1];
+      read_listed <= listed;
     end
   end
 
@@ -565,60 +735,6 @@ module register_file #(
     end
   end
 
-  always_comb begin
-    other_read = '0;
-    other_hit = 1'b1;
-    if (in_port) begin
-      if (counter_hit) begin
-        other_read = '0;
-      end else begin
-        case (offset)
-          11'h000, 11'h100, 11'h190: other_read = '0;
-          11'h00C: other_read = {29'd0, preemption_active[port], verify_status[2*port +: 2]};
-          11'h094, 11'h0B4, 11'h0D4, 11'h0F4: other_read = credit[32*(4*port + 32'(offset[6:5])) +: 32];
-          11'h104: other_read = {16'd0, gate_states[8*port +: 8], 5'd0, operating_list_valid[port],
-                                 operating_list[port], config_pending[port]};
-          11'h120: other_read = config_change_errors[port];
-          11'h124: other_read = oper_cycle_time[32*port +: 32];
-          11'h128: other_read = oper_cycle_time_ext[32*port +: 32];
-          11'h12C: other_read = {24'd0, oper_list_length[8*port +: 8]};
-          11'h130: other_read = oper_base_time_ns[32*port +: 32];
-          11'h134: other_read = oper_base_time_sec_lo[32*port +: 32];
-          11'h138: other_read = {16'd0, oper_base_time_sec_hi[16*port +: 16]};
-          11'h180: other_read = {11'd0, ts_count[5*port +: 5], ts_sequence[8*port +: 8], 3'd0, ts_class[3*port +: 3],
-                                 ts_overflow[port], ts_valid[port]};
-          11'h184: other_read = ts_ns[32*port +: 32];
-          11'h188: other_read = ts_seconds[48*port +: 32];
-          11'h18C: other_read = {16'd0, ts_seconds[48*port + 32 +: 16]};
-          default: other_hit = 1'b0;
-        endcase
-      end
-    end else begin
-      case (a)
-        16'h0000: other_read = 32'h5453_4E43;
-        16'h0004: other_read = 32'h0001_0000;
-        16'h0008: other_read = {16'd0, 8'(TIMESTAMP_DEPTH), 8'(QUEUE_DEPTH)};
-        16'h0020: other_read = {20'd0, interrupt_status};
-        16'h0100, 16'h0128, 16'h0184, 16'h0258: other_read = '0;
-        16'h0110: other_read = time_ns;
-        16'h0114: other_read = tod_snapshot_seconds[31:0];
-        16'h0118: other_read = {16'd0, tod_snapshot_seconds[47:32]};
-        16'h011C: other_read = tod_snapshot_fraction;
-        16'h012C: other_read = {24'd0, active_increment_ns};
-        16'h0130: other_read = active_increment_fraction;
-        16'h0198: other_read = {29'd0, servo_hit_down, servo_hit_up, servo_busy};
-        16'h019C: other_read = servo_integral;
-        16'h0240: other_read = filter_passed;
-        16'h0244: other_read = filter_drop_unmatched;
-        16'h0248: other_read = filter_drop_sdu;
-        16'h024C: other_read = filter_drop_gate;
-        16'h0250: other_read = filter_drop_red;
-        16'h0254: other_read = filter_drop_yellow;
-        default: other_hit = 1'b0;
-      endcase
-    end
-  end
-
   // ---------------------------------------------------------------- memory windows
   logic        list_window;
   logic        list_oper;
@@ -629,15 +745,30 @@ module register_file #(
   logic [31:0] table_staging;
   logic [31:0] table_read_staging;
 
-  assign list_window = in_port && offset >= 11'h400;
+  logic        counter_access;
+
   assign list_oper = offset[9];
-  assign table_window = a[15:12] == 4'h4;
   assign table_high = a[2];
   assign full_strobe = access_strobe == 4'hF;
 
-  // Which accesses need the memory: list reads, admin list writes, table low reads and table high writes.
-  assign memory_access = (list_window && (!access_write || !list_oper))
-                         || (table_window && (access_write ? table_high : !table_high));
+  // The kind of access is decoded with the lines in the SELECT cycle, so DECODE and the memory phases start from
+  // flops. Which accesses need the memory: list reads, admin list writes, table low reads and table high writes.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      list_window <= 1'b0;
+      table_window <= 1'b0;
+      memory_access <= 1'b0;
+      counter_access <= 1'b0;
+      counter_select <= '0;
+    end else if (phase == SELECT) begin
+      list_window <= in_port && offset >= 11'h400;
+      table_window <= a[15:12] == 4'h4;
+      memory_access <= (in_port && offset >= 11'h400 && (!access_write || !list_oper))
+                       || (a[15:12] == 4'h4 && (access_write ? table_high : !table_high));
+      counter_access <= in_port && counter_hit;
+      counter_select <= counter_index;
+    end
+  end
 
   logic        memory_ack;
   logic        memory_refused;
@@ -648,9 +779,6 @@ module register_file #(
   assign memory_refused = list_window & list_refused[port];
   assign memory_word = list_window ? list_read_data[32*port +: 32] : table_read_data[63:32];
   assign modify = access_write & !full_strobe;
-
-  // counters are read through the port's counter unit
-  assign counter_select = counter_index;
 
   // ---------------------------------------------------------------- access sequence
   logic        response_error;
@@ -692,13 +820,21 @@ module register_file #(
             access_address <= {request_address, 2'b00};
             access_data <= request_write_data;
             access_strobe <= request_strobe;
-            phase <= DECODE;
+            phase <= SELECT;
           end
         end
 
+        SELECT: begin
+          phase <= GATHER;
+        end
+
+        GATHER: begin
+          phase <= DECODE;
+        end
+
         DECODE: begin
-          response_error <= !(|rw_hit) && !other_hit && !list_window && !table_window;
-          response_data <= access_write ? 32'd0 : (rw_read | other_read);
+          response_error <= !(|read_listed) && !counter_access && !list_window && !table_window;
+          response_data <= access_write ? 32'd0 : (global_read | filter_read | port_read[0] | port_read[1]);
           if (table_window && access_write && !table_high) begin
             table_staging <= merge(table_staging, access_data, access_strobe);
           end
@@ -717,7 +853,7 @@ module register_file #(
             table_address <= a[11:3];
             table_write_data <= {access_data, table_staging};
             phase <= (access_write && !modify) ? MEMORY_WRITE : MEMORY_READ;
-          end else if (in_port && counter_hit && !access_write) begin
+          end else if (counter_access && !access_write) begin
             counter_read_request[port] <= 1'b1;
             phase <= COUNTER_WAIT;
           end else begin
