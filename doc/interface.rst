@@ -534,9 +534,10 @@ credit is negative. With the queue empty a negative credit so recovers towards
 0 and stops there, and a positive credit is set to 0. The credit is limited to
 [LO_CREDIT, HI_CREDIT]. The slopes are given per cycle, so the credit follows
 the per-cycle rate on average, and a change of state takes effect up to three
-cycles late. A 100 Mb/s port sends 0.851 bits per cycle, which is 55,771 in
-these units. Two shapers bound to one class is a configuration error and the
-lower-numbered shaper applies.
+cycles late. The credit moved in a turn reads in CREDIT from the third cycle
+after the turn, and selection uses its sign one cycle later. A 100 Mb/s port
+sends 0.851 bits per cycle, which is 55,771 in these units. Two shapers bound to
+one class is a configuration error and the lower-numbered shaper applies.
 
 Gate control:
 
