@@ -101,12 +101,19 @@ module tx_select
     end
   end
 
-  // Head figures, one class per cycle in two stages: the frame's time on the wire with its IFG and the checks
-  // against MAX_SDU and the longest window, then the need with the owed bytes. A class is ready once a visit has
-  // passed both stages with the head it still has. A class is left out in the cycle its head changes, because its
-  // figures are still the old head's then.
+  // Head figures, one class per cycle in three stages: the visited head's length and its class's limits, then the
+  // frame's time on the wire with its IFG and the checks against MAX_SDU and the longest window, then the need with
+  // the owed bytes. A class is ready once a visit has passed every stage with the head it still has. A class is left
+  // out in the cycle its head changes, because its figures are still the old head's then, and a visit whose head
+  // changed while it was in the second stage is not loaded.
   logic [2:0]  visit;
+  logic [2:0]  visit_a;
+  logic [10:0] length_a;
+  logic [10:0] sdu_a;
+  logic        window_valid_a;
+  logic [12:0] window_a;
   logic [2:0]  visit_b;
+  logic        fresh_b;
   logic [12:0] frame_b;
   logic        fail_b;
   wire  [14:0] need [CLASSES];
@@ -116,25 +123,39 @@ module tx_select
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       visit <= '0;
+      visit_a <= '0;
+      length_a <= '0;
+      sdu_a <= '0;
+      window_valid_a <= 1'b0;
+      window_a <= '0;
       visit_b <= '0;
+      fresh_b <= 1'b0;
       frame_b <= '0;
       fail_b <= 1'b0;
     end else begin
-      logic [10:0] length;
-      logic [10:0] padded;
-      logic [12:0] padded_five;
+      logic        short_frame;
+      logic [12:0] length_five;
       logic [13:0] window_left;
-      length = head_descriptor[DESCRIPTOR_BITS*visit + DESCRIPTOR_LENGTH_LSB +: 11];
-      padded = (length < 11'd60) ? 11'd60 : length;
-      padded_five = {padded, 2'b0} + 13'(padded);
-      // A frame of L bytes needs 5 x (max(L, 60) + 24) + 8 units with the margin, and its wire time without the
-      // IFG exceeds the window W when 5 x (max(L, 60) + 12) > W / 16, rounded down.
-      window_left = {1'b0, window_length[17*visit + 4 +: 13]} - 14'd60;
+      logic        window_fail;
       visit <= visit + 3'd1;
-      visit_b <= visit;
-      frame_b <= padded_five + 13'(5 * 24 + LAG);
-      fail_b <= length > max_sdu[11*visit +: 11] || length > 11'(MAX_FRAME)
-                || (window_valid && (window_left[13] || {1'b0, padded_five} > window_left));
+      visit_a <= visit;
+      length_a <= head_descriptor[DESCRIPTOR_BITS*visit + DESCRIPTOR_LENGTH_LSB +: 11];
+      sdu_a <= max_sdu[11*visit +: 11];
+      window_valid_a <= window_valid;
+      window_a <= window_length[17*visit + 4 +: 13];
+
+      // A frame of L bytes needs 5 x (max(L, 60) + 24) + 8 units with the margin, and its wire time without the
+      // IFG exceeds the window W when 5 x (max(L, 60) + 12) > W / 16, rounded down. Both are worked out for L and
+      // for the 60-byte floor and chosen at the end, so the sums start straight from the registered length.
+      short_frame = length_a < 11'd60;
+      length_five = {length_a, 2'b0} + 13'(length_a);
+      window_left = {1'b0, window_a} - 14'd60;
+      window_fail = short_frame ? window_a < 13'(5 * 60 + 60) : {1'b0, length_five} > window_left;
+      visit_b <= visit_a;
+      fresh_b <= !head_changed[visit_a];
+      frame_b <= short_frame ? 13'(5 * 60 + 5 * 24 + LAG) : length_five + 13'(5 * 24 + LAG);
+      fail_b <= length_a > sdu_a || length_a > 11'(MAX_FRAME)
+                || (window_valid_a && (window_left[13] || window_fail));
     end
   end
 
@@ -146,7 +167,7 @@ module tx_select
 
     clock_gate u_gate (
       .clk_in(clk),
-      .enable(visit_b == 3'(c) && !head_changed[c]),
+      .enable(visit_b == 3'(c) && fresh_b && !head_changed[c]),
       .test_enable(scan_enable),
       .clk_out(need_clock)
     );
@@ -172,7 +193,7 @@ module tx_select
       for (int c = 0; c < CLASSES; c++) begin
         if (head_changed[c]) begin
           head_ready[c] <= 1'b0;
-        end else if (visit_b == 3'(c)) begin
+        end else if (visit_b == 3'(c) && fresh_b) begin
           head_ready[c] <= 1'b1;
         end
       end
