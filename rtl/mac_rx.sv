@@ -237,17 +237,31 @@ module mac_rx (
   end
 
   // CRC registers
+  // A start restarts its CRC in the next cycle, from a registered flag, so the SMD decode does not reach the 64 CRC
+  // flops. That cycle never has a data byte, because the first byte leaves the holdback four bytes later.
+  logic restart_express;
+  logic restart_preempt;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_express <= 1'b0;
+      restart_preempt <= 1'b0;
+    end else begin
+      restart_express <= (state == HUNT) && take && fifo_start && (smd_kind != KIND_CONTINUATION)
+                         && (smd_kind != KIND_START);
+      restart_preempt <= (state == HUNT) && take && fifo_start && (smd_kind == KIND_START);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       express_crc <= CRC_INITIAL;
       preempt_crc <= CRC_INITIAL;
     end else begin
-      if ((state == HUNT) && take && fifo_start && (smd_kind != KIND_CONTINUATION)) begin
-        if (smd_kind == KIND_START) begin
-          preempt_crc <= CRC_INITIAL;
-        end else begin
-          express_crc <= CRC_INITIAL;
-        end
+      if (restart_preempt) begin
+        preempt_crc <= CRC_INITIAL;
+      end else if (restart_express) begin
+        express_crc <= CRC_INITIAL;
       end else if (data_valid) begin
         if (preemptable) begin
           preempt_crc <= crc_next;
