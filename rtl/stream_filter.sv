@@ -437,6 +437,20 @@ module stream_filter (
     return {&value[15:0] ? value[31:16] + 16'd1 : value[31:16], value[15:0] + 16'd1};
   endfunction
 
+  // A verdict is counted in the cycle after it, from a registered one-hot reason. A clear also drops a verdict still
+  // waiting to be counted, so a verdict in the cycle of a clear leaves the counters at 0.
+  logic [5:0] counted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counted <= '0;
+    end else begin
+      for (int i = 0; i < 6; i++) begin
+        counted[i] <= !filter_counter_clear && verdict_out && reason[verdict_slot] == reason_t'(i);
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 6; i++) begin
@@ -446,9 +460,9 @@ module stream_filter (
       for (int i = 0; i < 6; i++) begin
         counter[i] <= '0;
       end
-    end else if (verdict_out) begin
+    end else begin
       for (int i = 0; i < 6; i++) begin
-        if (reason[verdict_slot] == reason_t'(i)) begin
+        if (counted[i]) begin
           counter[i] <= count_up(counter[i]);
         end
       end
@@ -486,6 +500,63 @@ module stream_filter (
   assign meter_start = waiting_found;
   assign meter_start_slot = waiting_slot;
 
+  // Stages 2 and 3 split each sum at bit 22, since a carry chain of 37 bits does not fit in one cycle. The burst
+  // check is a second sum of the bucket, the rate and the complemented burst, taken beside the refill through one
+  // row of full adders: the refilled bucket is above the burst when that sum is not negative.
+  localparam int SPLIT = 22;
+
+  function automatic logic [37:0] bucket_term(input logic [35:0] bucket);
+    return {2'b0, bucket};
+  endfunction
+
+  function automatic logic [37:0] rate_term(input logic [31:0] rate);
+    return {6'd0, rate};
+  endfunction
+
+  function automatic logic [37:0] burst_term(input logic [23:0] burst);
+    return ~{2'b0, burst, 12'd0};
+  endfunction
+
+  function automatic logic [37:0] majority(input logic [37:0] a, input logic [37:0] b, input logic [37:0] c);
+    return (a & b) | (a & c) | (b & c);
+  endfunction
+
+  // lower part: the refill bits with their carry, then the check's carry and its next carry-save bit
+  function automatic logic [24:0] lower_sums(input logic [35:0] bucket, input logic [31:0] rate,
+                                             input logic [23:0] burst);
+    logic [37:0] partial;
+    logic [37:0] carries;
+    logic [SPLIT:0] refill;
+    logic [SPLIT:0] check;
+    partial = bucket_term(bucket) ^ rate_term(rate) ^ burst_term(burst);
+    carries = majority(bucket_term(bucket), rate_term(rate), burst_term(burst));
+    refill = {1'b0, bucket[SPLIT-1:0]} + {1'b0, rate[SPLIT-1:0]};
+    check = {1'b0, partial[SPLIT-1:0]} + {carries[SPLIT-2:0], 1'b0};
+    return {carries[SPLIT-1], check[SPLIT], refill};
+  endfunction
+
+  // upper part and the limit to the burst size
+  function automatic logic [35:0] refill_limit(input logic [24:0] lower, input logic [35:SPLIT] bucket_upper,
+                                               input logic [31:SPLIT] rate_upper, input logic [23:0] burst);
+    logic [37:0] bucket;
+    logic [37:0] rate;
+    logic [37:0] limit;
+    logic [37:0] both;
+    logic [37:SPLIT] partial;
+    logic [37:SPLIT] carries;
+    logic [37:SPLIT] check;
+    logic [36:SPLIT] refill;
+    bucket = bucket_term({bucket_upper, {SPLIT{1'b0}}});
+    rate = rate_term({rate_upper, {SPLIT{1'b0}}});
+    limit = burst_term(burst);
+    both = majority(bucket, rate, limit);
+    partial = bucket[37:SPLIT] ^ rate[37:SPLIT] ^ limit[37:SPLIT];
+    carries = {both[36:SPLIT], lower[24]};
+    check = partial + carries + (37 - SPLIT + 1)'(lower[23]);
+    refill = {1'b0, bucket_upper} + (36 - SPLIT + 1)'(rate_upper) + (36 - SPLIT + 1)'(lower[SPLIT]);
+    return check[37] ? {refill[35:SPLIT], lower[SPLIT-1:0]} : {burst, 12'd0};
+  endfunction
+
   // stage 1 registers
   logic [3:0]  stage1_meter;
   logic        stage1_charge;
@@ -497,18 +568,22 @@ module stream_filter (
   logic [23:0] stage1_cbs;
   logic [23:0] stage1_ebs;
 
-  // stage 2: refill
+  // stage 2: refill and burst check, lower bits
   logic [3:0]  stage2_meter;
   logic        stage2_charge;
   logic [1:0]  stage2_slot;
-  logic [36:0] stage2_committed;
-  logic [36:0] stage2_excess;
+  logic [24:0] stage2_committed_lower;
+  logic [24:0] stage2_excess_lower;
+  logic [35:SPLIT] stage2_committed_upper;
+  logic [35:SPLIT] stage2_excess_upper;
+  logic [31:SPLIT] stage2_cir_upper;
+  logic [31:SPLIT] stage2_eir_upper;
   logic [23:0] stage2_cbs;
   logic [23:0] stage2_ebs;
   logic [10:0] stage2_length;
   logic        stage2_start_yellow;
 
-  // stage 3: limit to the burst sizes
+  // stage 3: refill and burst check, upper bits, and the limit to the burst sizes
   logic [3:0]  stage3_meter;
   logic        stage3_charge;
   logic [1:0]  stage3_slot;
@@ -517,20 +592,27 @@ module stream_filter (
   logic [10:0] stage3_length;
   logic        stage3_start_yellow;
 
-  // stage 4: differences to the frame length, whose sign bits give the colour
+  // Stage 4: lower bits of the differences to the frame length, and whether each bucket is short of it, which
+  // gives the colour. The upper bits only take the borrow, in stage 5.
   logic [3:0]  difference_meter;
   logic        difference_charge;
   logic [1:0]  difference_slot;
   logic        difference_start_yellow;
   logic [35:0] difference_committed_value;
   logic [35:0] difference_excess_value;
-  logic [24:0] committed_difference;
-  logic [24:0] excess_difference;
+  logic [11:0] committed_difference;
+  logic [11:0] excess_difference;
+  logic        committed_short;
+  logic        excess_short;
   logic        green;
   logic        yellow;
 
-  assign green = !difference_start_yellow & !committed_difference[24];
-  assign yellow = !green & !excess_difference[24];
+  function automatic logic [35:0] take_upper(input logic [35:0] bucket, input logic [11:0] difference);
+    return {bucket[35:23] - 13'(difference[11]), difference[10:0], bucket[11:0]};
+  endfunction
+
+  assign green = !difference_start_yellow & !committed_short;
+  assign yellow = !green & !excess_short;
 
   // stage 5: write back
   logic [3:0]  stage4_meter;
@@ -552,8 +634,12 @@ module stream_filter (
       stage2_meter <= '0;
       stage2_charge <= 1'b0;
       stage2_slot <= '0;
-      stage2_committed <= '0;
-      stage2_excess <= '0;
+      stage2_committed_lower <= '0;
+      stage2_excess_lower <= '0;
+      stage2_committed_upper <= '0;
+      stage2_excess_upper <= '0;
+      stage2_cir_upper <= '0;
+      stage2_eir_upper <= '0;
       stage2_cbs <= '0;
       stage2_ebs <= '0;
       stage2_length <= '0;
@@ -573,6 +659,8 @@ module stream_filter (
       difference_excess_value <= '0;
       committed_difference <= '0;
       excess_difference <= '0;
+      committed_short <= 1'b0;
+      excess_short <= 1'b0;
       stage4_meter <= '0;
       stage4_committed <= '0;
       stage4_excess <= '0;
@@ -597,8 +685,12 @@ module stream_filter (
       stage2_meter <= stage1_meter;
       stage2_charge <= stage1_charge;
       stage2_slot <= stage1_slot;
-      stage2_committed <= {1'b0, stage1_committed} + {5'd0, stage1_cir};
-      stage2_excess <= {1'b0, stage1_excess} + {5'd0, stage1_eir};
+      stage2_committed_lower <= lower_sums(stage1_committed, stage1_cir, stage1_cbs);
+      stage2_excess_lower <= lower_sums(stage1_excess, stage1_eir, stage1_ebs);
+      stage2_committed_upper <= stage1_committed[35:SPLIT];
+      stage2_excess_upper <= stage1_excess[35:SPLIT];
+      stage2_cir_upper <= stage1_cir[31:SPLIT];
+      stage2_eir_upper <= stage1_eir[31:SPLIT];
       stage2_cbs <= stage1_cbs;
       stage2_ebs <= stage1_ebs;
       stage2_length <= length[stage1_slot];
@@ -608,8 +700,8 @@ module stream_filter (
       stage3_meter <= stage2_meter;
       stage3_charge <= stage2_charge;
       stage3_slot <= stage2_slot;
-      stage3_committed <= stage2_committed > {1'b0, stage2_cbs, 12'd0} ? {stage2_cbs, 12'd0} : stage2_committed[35:0];
-      stage3_excess <= stage2_excess > {1'b0, stage2_ebs, 12'd0} ? {stage2_ebs, 12'd0} : stage2_excess[35:0];
+      stage3_committed <= refill_limit(stage2_committed_lower, stage2_committed_upper, stage2_cir_upper, stage2_cbs);
+      stage3_excess <= refill_limit(stage2_excess_lower, stage2_excess_upper, stage2_eir_upper, stage2_ebs);
       stage3_length <= stage2_length;
       stage3_start_yellow <= stage2_start_yellow;
 
@@ -620,14 +712,16 @@ module stream_filter (
       difference_start_yellow <= stage3_start_yellow;
       difference_committed_value <= stage3_committed;
       difference_excess_value <= stage3_excess;
-      committed_difference <= {1'b0, stage3_committed[35:12]} - {14'd0, stage3_length};
-      excess_difference <= {1'b0, stage3_excess[35:12]} - {14'd0, stage3_length};
+      committed_difference <= {1'b0, stage3_committed[22:12]} - {1'b0, stage3_length};
+      excess_difference <= {1'b0, stage3_excess[22:12]} - {1'b0, stage3_length};
+      committed_short <= stage3_committed[35:23] == '0 && stage3_committed[22:12] < stage3_length;
+      excess_short <= stage3_excess[35:23] == '0 && stage3_excess[22:12] < stage3_length;
 
       // stage 5
       stage4_meter <= difference_meter;
-      stage4_committed <= difference_charge && green ? {committed_difference[23:0], difference_committed_value[11:0]}
+      stage4_committed <= difference_charge && green ? take_upper(difference_committed_value, committed_difference)
                                                      : difference_committed_value;
-      stage4_excess <= difference_charge && yellow ? {excess_difference[23:0], difference_excess_value[11:0]}
+      stage4_excess <= difference_charge && yellow ? take_upper(difference_excess_value, excess_difference)
                                                    : difference_excess_value;
       meter_result <= difference_charge;
       meter_result_slot <= difference_slot;
