@@ -303,7 +303,12 @@ module mac_merge_tx (
       end
 
       // ms timer from the start of each verify mPacket
-      if (verify_timing) begin
+      // The timer is held at 0 while it is not timing, which is always the case when a verify mPacket starts, so
+      // the launch of the mPacket does not have to clear it.
+      if (!verify_timing) begin
+        prescaler <= '0;
+        elapsed_ms <= '0;
+      end else begin
         if (prescaler == 17'(MS_CYCLES - 1)) begin
           prescaler <= '0;
           elapsed_ms <= elapsed_ms + 1'b1;
@@ -329,8 +334,6 @@ module mac_merge_tx (
               verify_due <= 1'b0;
               verify_attempts <= verify_attempts + 1'b1;
               verify_timing <= 1'b1;
-              prescaler <= '0;
-              elapsed_ms <= '0;
             end
             if (respond_received) begin
               verify_state <= VERIFY_SUCCEEDED;
@@ -368,7 +371,10 @@ module mac_merge_tx (
   assign start_preempt = !start_express && !start_respond && !start_verify && occupied[PREEMPT] && !aborted[PREEMPT]
                          && !occupied[EXPRESS] && !express_take && !preempt_hold && (resume || line_up);
   assign start_any = start_express || start_respond || start_verify || start_preempt;
-  assign load = !beat_valid || beat_ready;
+  // The beat register loads only when it is empty, so the FIFO's ready, which comes late in the cycle, stops at
+  // beat_valid and never reaches the sender's counters. A beat every other cycle is still far above the line rate
+  // of one byte per 9.4 cycles.
+  assign load = !beat_valid;
   assign launch = load && !in_body;
 
   // next data byte, worked out per slot so that no wide select sits in front of the counters
@@ -515,9 +521,11 @@ module mac_merge_tx (
         occupied[PREEMPT] <= 1'b0;
       end
 
-      if (load) begin
+      if (beat_valid && beat_ready) begin
         beat_valid <= 1'b0;
+      end
 
+      if (load) begin
         if (!in_body) begin
           // header beat
           if (start_any) begin
