@@ -84,6 +84,13 @@ module tx_queues
     assign head_descriptor[DESCRIPTOR_BITS*c +: DESCRIPTOR_BITS] = entry[read_pointer];
 
     // pointers, count and head status
+    logic [3:0] count_pushed;
+    logic [3:0] count_held;
+
+    // The next count for a push and for no push are ready before the push arrives, which only picks one.
+    assign count_pushed = pop[c] ? count : count + 4'd1;
+    assign count_held = pop[c] ? count - 4'd1 : count;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         read_pointer <= '0;
@@ -92,21 +99,16 @@ module tx_queues
         queue_not_empty[c] <= 1'b0;
         head_changed[c] <= 1'b0;
       end else begin
-        logic [3:0] next_count;
-        next_count = count;
-        if (push[c] && !pop[c]) begin
-          next_count = count + 4'd1;
-        end else if (pop[c] && !push[c]) begin
-          next_count = count - 4'd1;
-        end
         if (push[c]) begin
           write_pointer <= advance(write_pointer);
         end
         if (pop[c]) begin
           read_pointer <= advance(read_pointer);
         end
-        count <= next_count;
-        queue_not_empty[c] <= next_count != '0;
+
+        // The queue stays non-empty unless its last entry is popped without a push.
+        count <= push[c] ? count_pushed : count_held;
+        queue_not_empty[c] <= push[c] || (queue_not_empty[c] && !(pop[c] && count == 4'd1));
         head_changed[c] <= pop[c] || (push[c] && count == '0);
       end
     end
