@@ -303,9 +303,12 @@ module register_file #(
   assign offset = a[10:0];
 
   // Address lines
-  // The SELECT cycle loads a page line for each value of bits [15:8] that holds registers and a word line for bits
-  // [7:2], so every register hit after it is one AND of two flops and no decode tree sits in front of the lane gates.
+  // The SELECT cycle loads a page line for each value of bits [15:8] that holds registers, and a copy of bits [7:2]
+  // for each area of the die (time and global registers, stream filter and meters, port A, port B). A register hit
+  // is then its page line and a compare of its own area's copy, so the wide fan-out of the address stays inside
+  // each area. The lane enables of an area come from its own registered write strobes, high in the DECODE cycle.
   localparam int PAGES = 9;
+  localparam int AREAS = 4;
 
   function automatic int page_of(input logic [7:0] page);
     case (page)
@@ -322,28 +325,48 @@ module register_file #(
     endcase
   endfunction
 
+  function automatic int area_of(input logic [15:0] address);
+    case (address[15:8])
+      8'h00, 8'h01: return 0;
+      8'h10, 8'h11: return 2;
+      8'h20, 8'h21: return 3;
+      default: return 1;
+    endcase
+  endfunction
+
   logic [PAGES-1:0] page_line;
-  logic [63:0]      word_line;
+  logic [5:0]       area_word [AREAS];
+  logic [3:0]       area_write [AREAS];
   logic [PAGES:0]   pages;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       page_line <= '0;
-      word_line <= '0;
-    end else if (phase == SELECT) begin
-      for (int k = 0; k < PAGES; k++) begin
-        page_line[k] <= page_of(a[15:8]) == k;
+      for (int k = 0; k < AREAS; k++) begin
+        area_word[k] <= '0;
+        area_write[k] <= '0;
       end
-      word_line <= 64'd1 << a[7:2];
+    end else begin
+      if (phase == SELECT) begin
+        for (int k = 0; k < PAGES; k++) begin
+          page_line[k] <= page_of(a[15:8]) == k;
+        end
+        for (int k = 0; k < AREAS; k++) begin
+          area_word[k] <= a[7:2];
+        end
+      end
+      for (int k = 0; k < AREAS; k++) begin
+        area_write[k] <= (phase == GATHER && access_write) ? access_strobe : 4'd0;
+      end
     end
   end
 
   // a page without registers has a line that is always 0
   assign pages = {1'b0, page_line};
 
-  function automatic logic line_hit(input logic [PAGES:0] page_lines, input logic [63:0] word_lines,
+  function automatic logic line_hit(input logic [PAGES:0] page_lines, input logic [5:0] words [AREAS],
                                     input logic [15:0] address);
-    return page_lines[page_of(address[15:8])] & word_lines[address[7:2]];
+    return page_lines[page_of(address[15:8])] & (words[area_of(address)] == address[7:2]);
   endfunction
 
   function automatic logic [15:0] port_address(input int p, input logic [10:0] port_offset);
@@ -359,7 +382,9 @@ module register_file #(
     localparam logic [31:0] MASK = rw_mask(i);
     localparam logic [31:0] RESET = rw_reset(i);
 
-    assign rw_hit[i] = line_hit(pages, word_line, ADDRESS);
+    localparam int AREA = area_of(ADDRESS);
+
+    assign rw_hit[i] = line_hit(pages, area_word, ADDRESS);
 
     for (genvar b = 0; b < 4; b++) begin : g_byte
       if (MASK[8*b +: 8] != 8'd0) begin : g_lane
@@ -368,7 +393,7 @@ module register_file #(
 
         clock_gate u_lane_gate (
           .clk_in(clk),
-          .enable(decode_write && rw_hit[i] && access_strobe[b]),
+          .enable(area_write[AREA][b] && rw_hit[i]),
           .test_enable(scan_enable),
           .clk_out(lane_clock)
         );
@@ -506,10 +531,10 @@ module register_file #(
   logic [1:0]  overflow_clear;
 
   assign interrupt_clear = {access_strobe[1] ? access_data[11:8] : 4'd0, access_strobe[0] ? access_data[7:0] : 8'd0}
-                           & {12{decode_write && line_hit(pages, word_line, 16'h0020)}};
+                           & {12{decode_write && line_hit(pages, area_word, 16'h0020)}};
 
   for (genvar p = 0; p < 2; p++) begin : g_overflow_clear
-    assign overflow_clear[p] = command_byte0 && line_hit(pages, word_line, port_address(p, 11'h180)) && access_data[1];
+    assign overflow_clear[p] = command_byte0 && line_hit(pages, area_word, port_address(p, 11'h180)) && access_data[1];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -539,21 +564,21 @@ module register_file #(
       irq_request <= |(interrupt_status & interrupt_enable);
 
       // command pulses
-      time_ctrl_set <= command_byte0 && line_hit(pages, word_line, 16'h0100) && access_data[0];
-      time_adjust_write <= value_write && line_hit(pages, word_line, 16'h0128);
-      servo_clear <= command_byte0 && line_hit(pages, word_line, 16'h0180) && access_data[1];
-      servo_offset_write <= value_write && line_hit(pages, word_line, 16'h0184);
-      filter_counter_clear <= command_byte0 && line_hit(pages, word_line, 16'h0258) && access_data[0];
-      if (value_write && line_hit(pages, word_line, 16'h0128)) begin
+      time_ctrl_set <= command_byte0 && line_hit(pages, area_word, 16'h0100) && access_data[0];
+      time_adjust_write <= value_write && line_hit(pages, area_word, 16'h0128);
+      servo_clear <= command_byte0 && line_hit(pages, area_word, 16'h0180) && access_data[1];
+      servo_offset_write <= value_write && line_hit(pages, area_word, 16'h0184);
+      filter_counter_clear <= command_byte0 && line_hit(pages, area_word, 16'h0258) && access_data[0];
+      if (value_write && line_hit(pages, area_word, 16'h0128)) begin
         time_adjust <= merge(time_adjust, access_data, access_strobe);
       end
-      if (value_write && line_hit(pages, word_line, 16'h0184)) begin
+      if (value_write && line_hit(pages, area_word, 16'h0184)) begin
         servo_offset <= merge(servo_offset, access_data, access_strobe);
       end
       for (int p = 0; p < 2; p++) begin
-        counter_clear[p] <= command_byte1 && line_hit(pages, word_line, port_address(p, 11'h000)) && access_data[8];
-        config_change[p] <= command_byte0 && line_hit(pages, word_line, port_address(p, 11'h100)) && access_data[1];
-        ts_pop[p] <= command_byte0 && line_hit(pages, word_line, port_address(p, 11'h190)) && access_data[0];
+        counter_clear[p] <= command_byte1 && line_hit(pages, area_word, port_address(p, 11'h000)) && access_data[8];
+        config_change[p] <= command_byte0 && line_hit(pages, area_word, port_address(p, 11'h100)) && access_data[1];
+        ts_pop[p] <= command_byte0 && line_hit(pages, area_word, port_address(p, 11'h190)) && access_data[0];
 
         // Refused change requests, cleared with the port's counters. A flag says that the lower half is all ones,
         // so the two halves count with separate 16-bit chains.
@@ -678,7 +703,7 @@ module register_file #(
       end
     end
     for (int k = 0; k < SHARED_ITEMS; k++) begin
-      if (line_hit(pages, word_line, SHARED_ADDRESS[k])) begin
+      if (line_hit(pages, area_word, SHARED_ADDRESS[k])) begin
         if (SHARED_ADDRESS[k][15:8] == 8'h02) begin
           filter_gather = filter_gather | shared_value[k];
           listed[1] = 1'b1;
@@ -690,7 +715,7 @@ module register_file #(
     end
     for (int p = 0; p < 2; p++) begin
       for (int k = 0; k < PORT_ITEMS; k++) begin
-        if (line_hit(pages, word_line, port_address(p, PORT_OFFSET[k]))) begin
+        if (line_hit(pages, area_word, port_address(p, PORT_OFFSET[k]))) begin
           port_gather[p] = port_gather[p] | port_value[p][k];
           listed[2 + p] = 1'b1;
         end
