@@ -138,8 +138,9 @@ Every beat except the last has tkeep 4'b1111. The last beat has tkeep 4'b0001,
 
 A frame is accepted when all of these hold:
 
-* its length is at least 14 and at most MAX_SDU of its port and class (taken at
-  the first beat; MAX_SDU above 1518 acts as 1518),
+* its length is at least 14 and at most MAX_SDU of its port and class (taken in
+  the cycle after the first beat; MAX_SDU above 1518 acts as 1518) and fits in
+  the N(c) blocks reserved at its first beat (see below),
 * it has no tkeep hole,
 * its queue had room when its first beat was taken (see below).
 
@@ -179,7 +180,9 @@ these hold for the counts as they stand during cycle n-1:
 * that buffer's free blocks less all blocks reserved in it are at least N(c),
 
 where N(c) = ceil(MAX_SDU(c) / 64) blocks of 16 words (24 blocks for 1,518
-bytes).
+bytes), with MAX_SDU as it stood during cycle n-2. A frame whose first beat is
+taken in cycle t reserves the N(c) of MAX_SDU during cycle t-1, the same value
+that its queue's space bit in cycle t+1 was computed with.
 
 Accounting for a frame whose first beat is taken in cycle t:
 
@@ -189,7 +192,8 @@ Accounting for a frame whose first beat is taken in cycle t:
 * after the last beat, taken in cycle l (l = t for a one-beat frame), the
   reserved blocks that the frame did not use are returned at the end of cycle
   l+1 and the space bits show that from cycle l+3 on. A dropped frame returns
-  every block it holds and its descriptor in the same way.
+  the blocks it took and its descriptor one cycle later, at the end of cycle
+  l+2, and the space bits show that from cycle l+4 on.
 
 The host decides on a frame's first beat from the space bit it samples in the
 cycle before that beat. That value accounts for every earlier frame provided
@@ -200,6 +204,7 @@ drop. A host that sends one- to three-beat frames must wait until cycle t+3
 before relying on the bits again. A bit may read 0 while room exists (in the
 cycles after a return), never 1 while there is none.
 
+A frame has room when its space bit reads 1 in the cycle after its first beat.
 A frame that arrives anyway without room is dropped (TX_DROP_NO_ROOM) and the
 stream keeps taking one word per cycle. Blocks are freed as soon as their last
 word has been read for the wire, so a maximum-size frame can be loaded while
@@ -683,6 +688,8 @@ Block freed and allocated                      a freed block is allocatable from
                                                cycle it is freed
 Frames of one class in both paths              an express frame of class c is not started while a preemptable
                                                frame of class c is unfinished, so a class keeps its order
+MAX_SDU written around a first beat            the frame is dropped as oversize if longer than MAX_SDU of the
+                                               cycle after its first beat or than its N(c) reserved blocks
 MAX_SDU lowered with longer frames queued      the head frame is discarded before selection, counted in
                                                TX_DISCARD_QUEUED; its blocks and descriptor are freed
 Counter increment and counter_clear            the counter reads 0 after the clear

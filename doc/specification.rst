@@ -136,9 +136,11 @@ Host ingress
 ~~~~~~~~~~~~
 
 host_ingress serves both ports from the single s_axis_tx stream and takes one
-word per cycle. On the first beat of a frame it reads port, class and
-timestamp request from TUSER, chooses the express or preemptable TX buffer of
-that port from PREEMPTABLE_CLASSES, and checks room. With room it reserves one
+word per cycle. Each beat is registered at the port and handled in the next
+cycle, so no port drives the room and allocation logic. On the first beat of a
+frame it reads port, class and timestamp request from TUSER, chooses the
+express or preemptable TX buffer of that port from PREEMPTABLE_CLASSES, and
+checks room. With room it reserves one
 descriptor of the queue and N(c) = ceil(MAX_SDU(c) / 64) blocks of that buffer
 (second review, case 5). Blocks are then taken from the reservation one at a
 time, at each 16-word boundary, and written at word {block, offset} with the
@@ -146,9 +148,11 @@ first frame byte in bits [7:0] of word 0. After tlast the frame's length and
 tkeep are checked, the descriptor is pushed, and the blocks that were reserved
 but not used return to the pool. A frame that fails a check frees the blocks it
 took and its reservation. The space bits are computed from the registered
-counts (free blocks, class blocks, reserved blocks, free descriptors), so a
-reservation appears on s_axis_tx_space two cycles after the first beat. The
-exact timing, which the host relies on, is in the interface document.
+counts (free blocks, class blocks, reserved blocks, free descriptors) and
+already count the first beat being handled, so a reservation appears on
+s_axis_tx_space two cycles after the first beat. A first beat is admitted on
+the registered space bit of its queue. The exact timing, which the host relies
+on, is in the interface document.
 
 Because the reservation is taken at the first beat, a frame that was offered
 with its space bit set never finds the buffer short later in the frame, and

@@ -1,8 +1,9 @@
 // Host transmit stream into the TX buffers and queues of both ports
-// On a frame's first beat we check room for its queue and reserve one descriptor and the blocks of a MAX_SDU
-// frame. Words go into blocks taken from that reservation, one block per 16 words. The cycle after the last beat
-// the frame is checked and either pushed as a descriptor or dropped, its blocks returned in one bulk release, and
-// the unused reservation ends. Room and s_axis_tx_space come from one formula over the registered counts.
+// Every beat is registered at the port and handled in the next cycle. On a frame's first beat we take the room
+// that s_axis_tx_space shows for its queue and reserve one descriptor and the blocks of a MAX_SDU frame. Words go
+// into blocks taken from that reservation, one block per 16 words. The cycle after the last beat the frame is
+// checked and either pushed as a descriptor or dropped, its blocks returned in one bulk release, and the unused
+// reservation ends. Room and s_axis_tx_space come from one formula over the registered counts.
 module host_ingress
   import tsn_pkg::*;
 #(
@@ -70,8 +71,11 @@ module host_ingress
   logic        cur_port;
   logic [2:0]  cur_class;
   logic        cur_buffer;
+  logic [3:0]  cur_buffers;
   logic        cur_admitted;
   logic        cur_format_error;
+  logic        cur_runt;
+  logic        cur_oversize;
   logic        cur_timestamp;
   logic [7:0]  cur_sequence;
   logic [10:0] cur_limit;
@@ -80,21 +84,55 @@ module host_ingress
   logic [4:0]  cur_block;
   logic [3:0]  cur_offset;
   logic [5:0]  cur_taken;
-  logic [11:0] cur_length;
+  logic [10:0] cur_length;
+  logic [9:0]  cur_words;
   logic [BLOCKS-1:0] cur_mask;
 
   logic        cur_group_block;
   wire  [7:0]  sequence_number [QUEUES];
 
-  // reservation, from the end of the first beat's cycle to the end of the cycle after the last beat
-  logic        reserve_valid;
+  // Reservation, from the end of the first beat's cycle to the end of the cycle after the last beat. Its buffer
+  // and class are kept one-hot, and no buffer bit is set without a reservation. The count of blocks still
+  // reserved drops to 0 with the last beat, so the room of the next cycle no longer counts the blocks that are
+  // returned at its end.
+  logic [3:0]  reserve_buffers;
+  logic [CLASSES-1:0] reserve_classes;
   logic [4:0]  reserve_left;
+  logic [4:0]  reserve_left_next;
 
   // ---------------------------------------------------------------------------------------------------------------
-  // room per queue
+  // host stream register
 
-  // A buffer's free blocks less its reservation are shared by its queues. The reservation of the frame in progress
-  // counts against its own class once more, and one shared check adds that for its queue.
+  // tready is 1 from the first cycle out of reset, so a plain register stage holds every beat. The queue of tuser
+  // is also kept decoded, one bit per queue.
+  logic        stream_valid;
+  logic        stream_last;
+  logic [3:0]  stream_keep;
+  logic [4:0]  stream_user;
+  logic [QUEUES-1:0] stream_queue;
+  logic [31:0] stream_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_valid <= 1'b0;
+      stream_last <= 1'b0;
+      stream_keep <= '0;
+      stream_user <= '0;
+      stream_queue <= '0;
+      stream_data <= '0;
+    end else begin
+      stream_valid <= s_axis_tx_tvalid && s_axis_tx_tready;
+      stream_last <= s_axis_tx_tlast;
+      stream_keep <= s_axis_tx_tkeep;
+      stream_user <= s_axis_tx_tuser;
+      stream_queue <= QUEUES'(1) << {s_axis_tx_tuser[0], s_axis_tx_tuser[3:1]};
+      stream_data <= s_axis_tx_tdata;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // blocks per queue
+
   function automatic logic [10:0] sdu_limit(input logic [10:0] sdu);
     return (sdu > 11'(MAX_FRAME)) ? 11'(MAX_FRAME) : sdu;
   endfunction
@@ -103,60 +141,147 @@ module host_ingress
     return bytes[10:6] + 5'(bytes[5:0] != 6'd0);
   endfunction
 
-  // N(c) = min(ceil(MAX_SDU / 64), 24) blocks fit in k blocks when k >= 24, or when 64 x k >= MAX_SDU, which is a
-  // compare of k with MAX_SDU / 64 and a check of the remainder.
-  function automatic logic holds(input logic signed [7:0] blocks, input logic [10:0] sdu, input logic exact);
-    return blocks >= 8'sd24
-           || (blocks >= 8'sd0 && (blocks[4:0] > sdu[10:6] || (blocks[4:0] == sdu[10:6] && exact)));
-  endfunction
-
-  logic signed [7:0] available [4];
-  logic signed [7:0] spare [QUEUES];
-  logic [QUEUES-1:0] whole_blocks;
-  logic [QUEUES-1:0] room;
-  logic              current_holds;
+  // N(c) = min(ceil(MAX_SDU / 64), 24)
+  logic [4:0] blocks_needed [QUEUES];
 
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      logic held;
-      held = reserve_valid && cur_port == 1'(b / 2) && cur_buffer == 1'(b % 2);
-      available[b] = $signed({2'b0, free_blocks[6*b +: 6]}) - $signed({3'b0, held ? reserve_left : 5'd0});
-    end
     for (int q = 0; q < QUEUES; q++) begin
-      logic       port;
-      logic [2:0] class_index;
-      logic       buffer;
-      logic [1:0] buffer_index;
-      logic [5:0] cap;
-      logic [5:0] used;
+      blocks_needed[q] = blocks_for(sdu_limit(max_sdu[11*q +: 11]));
+    end
+  end
+
+  // The room takes N(c) from a register, to keep MAX_SDU off its path. A first beat takes the block count and
+  // the buffer that the room of the cycle before was computed with, one register later, so its reservation
+  // always matches the room it was admitted on, even across a configuration write.
+  logic [4:0]        queue_blocks [QUEUES];
+  logic [4:0]        queue_reserve [QUEUES];
+  logic [QUEUES-1:0] queue_takes;
+  logic [QUEUES-1:0] queue_preemptable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        queue_blocks[q] <= '0;
+        queue_reserve[q] <= '0;
+      end
+      queue_takes <= '0;
+      queue_preemptable <= '0;
+    end else begin
+      for (int q = 0; q < QUEUES; q++) begin
+        queue_blocks[q] <= blocks_needed[q];
+        queue_reserve[q] <= queue_blocks[q];
+        queue_takes[q] <= queue_blocks[q] != 5'd0;
+      end
+      queue_preemptable <= preemptable_classes;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // beats
+
+  logic        beat;
+  logic        first_beat;
+  logic        new_port;
+  logic [2:0]  new_class;
+  logic        new_buffer;
+  logic [3:0]  new_buffers;
+  logic        new_admitted;
+  logic [10:0] new_sdu;
+  logic [10:0] new_limit;
+  logic [4:0]  new_reserve;
+  logic [7:0]  new_sequence;
+
+  assign beat = stream_valid;
+  assign first_beat = beat && !in_frame;
+  assign new_port = stream_user[0];
+  assign new_class = stream_user[3:1];
+
+  always_comb begin
+    new_admitted = 1'b0;
+    new_sdu = '0;
+    new_reserve = '0;
+    new_sequence = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (stream_queue[q]) begin
+        new_admitted |= s_axis_tx_space[q];
+        new_sdu |= max_sdu[11*q +: 11];
+        new_reserve |= queue_reserve[q];
+        new_sequence |= sequence_number[q];
+      end
+    end
+  end
+
+  // buffer of the first beat, one-hot over port and buffer
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      new_buffers[b] = 1'b0;
+      for (int c = 0; c < CLASSES; c++) begin
+        if (stream_queue[CLASSES*(b/2) + c] && queue_preemptable[CLASSES*(b/2) + c] == 1'(b % 2)) begin
+          new_buffers[b] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign new_buffer = new_buffers[1] || new_buffers[3];
+  assign new_limit = sdu_limit(new_sdu);
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // room per queue
+
+  // A buffer's free blocks less its reservation are shared by its queues, and the reservation counts against its
+  // own class once more. The room is that of the next cycle: a first beat admitted now already counts with its
+  // blocks and descriptor, and a reservation that ends now no longer holds blocks. The two never overlap, since a
+  // first beat is at the earliest in the cycle that ends the frame before it.
+  logic [QUEUES-1:0] pending;
+  logic [4:0]        buffer_reserved [4];
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      pending[q] = first_beat && stream_queue[q] && s_axis_tx_space[q];
+    end
+    for (int b = 0; b < 4; b++) begin
+      buffer_reserved[b] = reserve_buffers[b] ? reserve_left : 5'd0;
+      for (int c = 0; c < CLASSES; c++) begin
+        if (pending[CLASSES*(b/2) + c] && queue_preemptable[CLASSES*(b/2) + c] == 1'(b % 2)) begin
+          buffer_reserved[b] |= queue_reserve[CLASSES*(b/2) + c];
+        end
+      end
+    end
+  end
+
+  // Each check is a margin of registered counts and configuration against the reserved blocks, so the
+  // reservation only meets one compare.
+  logic [QUEUES-1:0] space_next;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      logic              port;
+      logic [2:0]        class_index;
+      logic              buffer;
+      logic [1:0]        buffer_index;
+      logic [5:0]        cap;
+      logic [5:0]        used;
+      logic signed [7:0] class_margin;
+      logic signed [7:0] buffer_margin;
+      logic [4:0]        class_reserved;
+      logic              held_descriptor;
       port = 1'(q / CLASSES);
       class_index = 3'(q % CLASSES);
       buffer = preemptable_classes[q];
       buffer_index = {port, buffer};
       cap = buffer ? preempt_block_cap[6*q +: 6] : express_block_cap[6*q +: 6];
       used = class_blocks[CLASSES*6*buffer_index + 6*class_index +: 6];
-      spare[q] = $signed({2'b0, cap}) - $signed({2'b0, used});
-      whole_blocks[q] = max_sdu[11*q +: 6] == 6'd0;
-      room[q] = holds(spare[q], max_sdu[11*q +: 11], whole_blocks[q])
-                && holds(available[buffer_index], max_sdu[11*q +: 11], whole_blocks[q]);
-    end
-  end
+      class_margin = $signed({2'b0, cap}) - $signed({2'b0, used}) - $signed({3'b0, queue_blocks[q]});
+      buffer_margin = $signed({2'b0, free_blocks[6*buffer_index +: 6]}) - $signed({3'b0, queue_blocks[q]});
 
-  always_comb begin
-    logic [3:0] queue;
-    queue = {cur_port, cur_class};
-    current_holds = cur_buffer != preemptable_classes[queue]
-                    || holds(spare[queue] - $signed({3'b0, reserve_left}), max_sdu[11*queue +: 11], whole_blocks[queue]);
-  end
+      class_reserved = (reserve_buffers[buffer_index] && reserve_classes[class_index] ? reserve_left : 5'd0)
+                       | (pending[q] && queue_preemptable[q] == buffer ? queue_reserve[q] : 5'd0);
+      held_descriptor = (reserve_buffers[2*port] || reserve_buffers[2*port+1]) && reserve_classes[class_index];
 
-  logic [QUEUES-1:0] space_next;
-
-  always_comb begin
-    for (int q = 0; q < QUEUES; q++) begin
-      logic current;
-      current = reserve_valid && {cur_port, cur_class} == 4'(q);
-      space_next[q] = room[q] && (!current || current_holds)
-                      && ({1'b0, queue_count[4*q +: 4]} + 5'(current) < 5'(QUEUE_DEPTH));
+      space_next[q] = class_margin >= $signed({3'b0, class_reserved})
+                      && buffer_margin >= $signed({3'b0, buffer_reserved[buffer_index]})
+                      && ({1'b0, queue_count[4*q +: 4]} + 5'(held_descriptor) + 5'(pending[q]) < 5'(QUEUE_DEPTH));
     end
   end
 
@@ -171,64 +296,65 @@ module host_ingress
   end
 
   // ---------------------------------------------------------------------------------------------------------------
-  // beats
-
-  logic        beat;
-  logic        first_beat;
-  logic        new_port;
-  logic [2:0]  new_class;
-  logic [3:0]  new_queue;
-  logic        new_buffer;
-  logic        new_admitted;
-  logic [10:0] new_limit;
-  logic [4:0]  new_reserve;
-
-  assign beat = s_axis_tx_tvalid && s_axis_tx_tready;
-  assign first_beat = beat && !in_frame;
-  assign new_port = s_axis_tx_tuser[0];
-  assign new_class = s_axis_tx_tuser[3:1];
-  assign new_queue = {new_port, new_class};
-  assign new_buffer = preemptable_classes[new_queue];
-  assign new_admitted = space_next[new_queue];
-  assign new_limit = sdu_limit(max_sdu[11*new_queue +: 11]);
-  assign new_reserve = blocks_for(new_limit);
-
   // the word of this beat and its block
+
   logic        word_admitted;
-  logic        word_port;
-  logic        word_buffer;
-  logic [1:0]  word_buffer_index;
+  logic [3:0]  word_buffers;
   logic [3:0]  word_offset;
-  logic [5:0]  word_taken;
-  logic [4:0]  word_reserve;
+  logic        take_next;
+  logic        take_valid;
+  logic        take_in_frame;
+  logic [3:0]  first_takes;
   logic        take_block;
   logic        has_block;
   logic [4:0]  granted_block;
   logic [4:0]  word_block;
 
   assign word_admitted = first_beat ? new_admitted : cur_admitted;
-  assign word_port = first_beat ? new_port : cur_port;
-  assign word_buffer = first_beat ? new_buffer : cur_buffer;
-  assign word_buffer_index = {word_port, word_buffer};
+  assign word_buffers = first_beat ? new_buffers : cur_buffers;
   assign word_offset = first_beat ? 4'd0 : cur_offset + 4'd1;
-  assign word_taken = first_beat ? 6'd0 : cur_taken;
-  assign word_reserve = first_beat ? new_reserve : cur_reserve;
-  assign take_block = beat && word_admitted && word_offset == 4'd0 && word_taken < {1'b0, word_reserve};
-  // Past its reservation a frame is too long and will be dropped, so its words are not written.
-  assign has_block = take_block || (!first_beat && word_offset != 4'd0 && cur_group_block);
-  assign granted_block = alloc_block[5*word_buffer_index +: 5];
-  assign word_block = take_block ? granted_block : cur_block;
 
+  // The allocation reaches every class count of the buffer managers, so it comes from registers in few levels. A
+  // first beat takes a block when its queue has room and a nonzero reservation, and a later beat when the
+  // previous beat marked it (take_next). Copies of stream_valid and in_frame serve only the allocation, since the
+  // originals have a wide fanout.
   always_comb begin
-    alloc_request = '0;
-    link_write = '0;
-    if (take_block) begin
-      alloc_request[word_buffer_index] = 1'b1;
-      link_write[word_buffer_index] = !first_beat;
+    for (int b = 0; b < 4; b++) begin
+      first_takes[b] = 1'b0;
+      for (int c = 0; c < CLASSES; c++) begin
+        if (stream_queue[CLASSES*(b/2) + c] && s_axis_tx_space[CLASSES*(b/2) + c] && queue_takes[CLASSES*(b/2) + c]
+            && queue_preemptable[CLASSES*(b/2) + c] == 1'(b % 2)) begin
+          first_takes[b] = 1'b1;
+        end
+      end
+    end
+    if (!take_valid) begin
+      alloc_request = '0;
+    end else if (take_in_frame) begin
+      alloc_request = take_next ? cur_buffers : 4'd0;
+    end else begin
+      alloc_request = first_takes;
     end
   end
 
-  assign alloc_class = first_beat ? new_class : cur_class;
+  assign take_block = |alloc_request;
+  // Past its reservation a frame is too long and will be dropped, so its words are not written.
+  assign has_block = take_block || (!first_beat && word_offset != 4'd0 && cur_group_block);
+
+  always_comb begin
+    granted_block = '0;
+    for (int b = 0; b < 4; b++) begin
+      if (word_buffers[b]) begin
+        granted_block |= alloc_block[5*b +: 5];
+      end
+    end
+  end
+
+  assign word_block = take_block ? granted_block : cur_block;
+
+  assign link_write = take_valid && take_in_frame && take_next ? cur_buffers : 4'd0;
+
+  assign alloc_class = take_in_frame ? cur_class : new_class;
   assign link_from = cur_block;
   assign link_to = granted_block;
 
@@ -239,8 +365,8 @@ module host_ingress
   always_comb begin
     beat_hole = 1'b0;
     beat_bytes = 3'd4;
-    if (s_axis_tx_tlast) begin
-      case (s_axis_tx_tkeep)
+    if (stream_last) begin
+      case (stream_keep)
         4'b0001: beat_bytes = 3'd1;
         4'b0011: beat_bytes = 3'd2;
         4'b0111: beat_bytes = 3'd3;
@@ -251,15 +377,45 @@ module host_ingress
         end
       endcase
     end else begin
-      beat_hole = s_axis_tx_tkeep != 4'b1111;
+      beat_hole = stream_keep != 4'b1111;
     end
   end
 
-  logic [11:0] length_before;
-  logic [12:0] length_sum;
+  // Length checks of the frame so far, registered for the end of frame. Every beat but the last carries 4 bytes,
+  // so before a beat the length is 4 x cur_words, and a compare of the words with limit / 4 and of the bytes with
+  // the remainder needs no adder. The word count stops far beyond any limit and has a register of its own, since
+  // the descriptor's length drives every queue entry. A frame longer than its reservation is oversize too, which
+  // only happens when MAX_SDU is written between the room check of a frame and the cycle that takes its limit.
+  logic [10:0] words_more;
+  logic [9:0]  words_next;
+  logic        runt_next;
+  logic        oversize_next;
+  logic        oversize_first;
 
-  assign length_before = first_beat ? 12'd0 : cur_length;
-  assign length_sum = {1'b0, length_before} + {10'b0, beat_bytes};
+  assign words_more = {1'b0, cur_words} + 11'd1;
+  assign words_next = first_beat ? 10'(beat_bytes == 3'd4)
+                      : beat_bytes == 3'd4 && !words_more[10] ? words_more[9:0] : cur_words;
+  assign runt_next = cur_words < 10'(MIN_FRAME / 4)
+                     || (cur_words == 10'(MIN_FRAME / 4) && beat_bytes < 3'(MIN_FRAME % 4));
+  assign oversize_next = cur_words > {1'b0, cur_limit[10:2]}
+                         || (cur_words == {1'b0, cur_limit[10:2]} && beat_bytes > {1'b0, cur_limit[1:0]})
+                         || cur_words > {1'b0, cur_reserve, 4'd0}
+                         || (cur_words == {1'b0, cur_reserve, 4'd0} && beat_bytes != 3'd0);
+  assign oversize_first = (new_limit[10:2] == 9'd0 && beat_bytes > {1'b0, new_limit[1:0]})
+                          || (new_reserve == 5'd0 && beat_bytes != 3'd0);
+
+  // the frame's checks and block count after this beat
+  logic       word_format_error;
+  logic       word_runt;
+  logic       word_oversize;
+  logic       word_accepted;
+  logic [5:0] word_taken;
+
+  assign word_format_error = (first_beat ? 1'b0 : cur_format_error) || beat_hole;
+  assign word_runt = first_beat || runt_next;
+  assign word_oversize = first_beat ? oversize_first : oversize_next;
+  assign word_accepted = word_admitted && !word_format_error && !word_runt && !word_oversize;
+  assign word_taken = (first_beat ? 6'd0 : cur_taken) + 6'(take_block);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -268,8 +424,11 @@ module host_ingress
       cur_port <= 1'b0;
       cur_class <= '0;
       cur_buffer <= 1'b0;
+      cur_buffers <= '0;
       cur_admitted <= 1'b0;
       cur_format_error <= 1'b0;
+      cur_runt <= 1'b0;
+      cur_oversize <= 1'b0;
       cur_timestamp <= 1'b0;
       cur_sequence <= '0;
       cur_limit <= '0;
@@ -279,29 +438,32 @@ module host_ingress
       cur_offset <= '0;
       cur_taken <= '0;
       cur_length <= '0;
+      cur_words <= '0;
       cur_mask <= '0;
       cur_group_block <= 1'b0;
     end else begin
-      finishing <= beat && s_axis_tx_tlast;
+      finishing <= beat && stream_last;
       if (beat) begin
-        in_frame <= !s_axis_tx_tlast;
+        in_frame <= !stream_last;
         cur_offset <= word_offset;
         cur_group_block <= has_block;
-        cur_length <= length_sum[12] ? 12'hFFF : length_sum[11:0];
-        cur_format_error <= (first_beat ? 1'b0 : cur_format_error) || beat_hole;
+        cur_words <= words_next;
+        cur_length <= {words_next[8:0], beat_bytes[1:0]};
+        cur_format_error <= word_format_error;
+        cur_runt <= word_runt;
+        cur_oversize <= word_oversize;
+        cur_taken <= word_taken;
         if (take_block) begin
           cur_block <= granted_block;
-          cur_taken <= word_taken + 6'd1;
-        end else if (first_beat) begin
-          cur_taken <= '0;
         end
         if (first_beat) begin
           cur_port <= new_port;
           cur_class <= new_class;
           cur_buffer <= new_buffer;
+          cur_buffers <= new_buffers;
           cur_admitted <= new_admitted;
-          cur_timestamp <= s_axis_tx_tuser[4];
-          cur_sequence <= sequence_number[new_queue];
+          cur_timestamp <= stream_user[4];
+          cur_sequence <= new_sequence;
           cur_limit <= new_limit;
           cur_reserve <= new_reserve;
           cur_first_block <= granted_block;
@@ -316,16 +478,44 @@ module host_ingress
   // reservation
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reserve_valid <= 1'b0;
+      reserve_buffers <= '0;
+      reserve_classes <= '0;
       reserve_left <= '0;
-    end else if (first_beat) begin
-      reserve_valid <= new_admitted;
-      reserve_left <= new_reserve - 5'(take_block);
-    end else if (finishing) begin
-      reserve_valid <= 1'b0;
-      reserve_left <= '0;
+    end else begin
+      if (first_beat) begin
+        reserve_buffers <= new_admitted ? new_buffers : 4'd0;
+        reserve_classes <= CLASSES'(1) << new_class;
+      end else if (finishing) begin
+        reserve_buffers <= '0;
+      end
+      reserve_left <= reserve_left_next;
+    end
+  end
+
+  always_comb begin
+    reserve_left_next = reserve_left;
+    if (first_beat) begin
+      reserve_left_next = new_admitted && !stream_last ? new_reserve - 5'(take_block) : 5'd0;
+    end else if (beat && stream_last) begin
+      reserve_left_next = '0;
     end else if (take_block) begin
-      reserve_left <= reserve_left - 5'd1;
+      reserve_left_next = reserve_left - 5'd1;
+    end
+  end
+
+  // A later beat of the frame takes a block at each 16-word boundary while blocks are still reserved. The blocks
+  // still reserved are nonzero only for an admitted frame.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_next <= 1'b0;
+      take_valid <= 1'b0;
+      take_in_frame <= 1'b0;
+    end else begin
+      take_valid <= s_axis_tx_tvalid && s_axis_tx_tready;
+      if (beat) begin
+        take_next <= word_offset == 4'd15 && reserve_left_next != 5'd0;
+        take_in_frame <= !stream_last;
+      end
     end
   end
 
@@ -333,7 +523,7 @@ module host_ingress
   // shared increment.
   logic [7:0] sequence_next;
 
-  assign sequence_next = sequence_number[new_queue] + 8'd1;
+  assign sequence_next = new_sequence + 8'd1;
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_sequence
     logic       sequence_clock;
@@ -341,7 +531,7 @@ module host_ingress
 
     clock_gate u_gate (
       .clk_in(clk),
-      .enable(first_beat && new_queue == 4'(q)),
+      .enable(first_beat && stream_queue[q]),
       .test_enable(scan_enable),
       .clk_out(sequence_clock)
     );
@@ -364,39 +554,41 @@ module host_ingress
       buffer_write_address <= '0;
       buffer_write_data <= '0;
     end else begin
-      buffer_write_enable <= '0;
-      if (beat && word_admitted && has_block) begin
-        buffer_write_enable[word_buffer_index] <= 1'b1;
-      end
+      buffer_write_enable <= beat && word_admitted && has_block ? word_buffers : 4'd0;
       buffer_write_address <= {word_block, word_offset};
-      buffer_write_data <= s_axis_tx_tdata;
+      buffer_write_data <= stream_data;
     end
   end
 
   // ---------------------------------------------------------------------------------------------------------------
   // end of frame, the cycle after the last beat
 
-  logic accepted;
-  logic runt;
-  logic oversize;
+  // The push and the bulk release are decided with the last beat and registered, so that they reach the queues and
+  // the buffer managers straight from flops.
+  logic [PORTS-1:0] push_ports;
+  logic [3:0]       release_buffers;
 
-  assign runt = cur_length < 12'(MIN_FRAME);
-  assign oversize = cur_length > {1'b0, cur_limit};
-  assign accepted = cur_admitted && !cur_format_error && !runt && !oversize;
-
-  always_comb begin
-    push_valid = '0;
-    release_request = '0;
-    if (finishing && accepted) begin
-      push_valid[cur_port] = 1'b1;
-    end
-    if (finishing && !accepted && cur_taken != 6'd0) begin
-      release_request[{cur_port, cur_buffer}] = 1'b1;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_ports <= '0;
+      release_buffers <= '0;
+    end else begin
+      push_ports <= '0;
+      release_buffers <= '0;
+      if (beat && stream_last) begin
+        if (word_accepted) begin
+          push_ports <= {word_buffers[3] || word_buffers[2], word_buffers[1] || word_buffers[0]};
+        end else if (word_taken != 6'd0) begin
+          release_buffers <= word_buffers;
+        end
+      end
     end
   end
 
+  assign push_valid = push_ports;
+  assign release_request = release_buffers;
   assign push_class = cur_class;
-  assign push_descriptor = {cur_buffer, cur_first_block, cur_length[10:0], cur_timestamp, cur_sequence};
+  assign push_descriptor = {cur_buffer, cur_first_block, cur_length, cur_timestamp, cur_sequence};
   assign release_mask = cur_mask;
   assign release_count = cur_taken;
   assign release_class = cur_class;
@@ -417,9 +609,9 @@ module host_ingress
           drop_no_room[cur_port] <= 1'b1;
         end else if (cur_format_error) begin
           drop_format[cur_port] <= 1'b1;
-        end else if (runt) begin
+        end else if (cur_runt) begin
           drop_runt[cur_port] <= 1'b1;
-        end else if (oversize) begin
+        end else if (cur_oversize) begin
           drop_oversize[cur_port] <= 1'b1;
         end
       end
