@@ -196,5 +196,8 @@ set eco_edits flow/eco_edits.tcl
 set eco_setup_margin 0.03
 set eco_hold_margin 0.05
 set eco_clock_slew 0.18
+# SRAM clock pins, at the slow corner: the macros allow 0.595 ns there and
+# 0.476 ns at the typical corner
+set eco_sram_clock_slew 0.45
 set eco_tap_tolerance 0.05
 set eco_tap_reach 80.0
