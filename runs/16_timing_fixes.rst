@@ -8,7 +8,12 @@ registered with its room precomputed, the credit and meter sums split, the
 selection's head registered) and the merge's and filter's fixed selects.
 Synthesis gives 98,206 cells, 92,892 logic cells and 25,843 registers. The
 flow is that of commit 4ded104 (timing-driven placement, core sized for the
-routed block), run from synthesis to the ECO round at eight threads.
+routed block), run from synthesis to the ECO round at eight threads. The
+first whole sign-off of that layout failed electrical on the clock pins of
+port A's preemptable transmit buffer (0.719 ns edges against 0.595 ns at the
+slow corner), so the ECO round of commit 0b74c96 strengthens SRAM clock
+buffers over the macros' clock slew and was run again on the same routed
+layout. The figures below are of that second ECO round.
 
 Placed timing, slow corner, func mode, ideal clocks apart from the transmit
 lanes, 5% OCV and uncertainty in:
@@ -37,13 +42,13 @@ with no global-route overflow and no router violations. Our own checks pass
 ==================================  ==============  ==============  ===========
 Target                              slow            fast            limit
 ==================================  ==============  ==============  ===========
-clk_core insertion                  2.549 ns        1.013 ns        2.7 ns
-clk_core skew                       0.551 ns        0.232 ns        0.6 ns
+clk_core insertion                  2.550 ns        1.013 ns        2.7 ns
+clk_core skew                       0.584 ns        0.233 ns        0.6 ns
 Launch skew, worst port             85 ps           37 ps           150 ps
 Capture skew, worst port            84 ps           37 ps           150 ps
 TX lane skew, early / late          -211 / +138 ps  -84 / +61 ps    -250 / +150
-RX capture setup / hold, worst      +204 / +685 ps  +579 / +850 ps  above 0
-Utilization                         56.8% routed, 54.2% placed      56 +- 2
+RX capture setup / hold, worst      +220 / +685 ps  +584 / +850 ps  above 0
+Utilization                         56.9% routed, 54.2% placed      56 +- 2
 ==================================  ==============  ==============  ===========
 
 The scan flush shifts each of the eight chains its own length with a walking
@@ -83,30 +88,32 @@ parasitics.
 
    ECO layout, slow corner
    macro                                 read setup ns  input hold ns
-   u_port_a.u_gate_list.u_macro                  1.667          0.809
-   u_port_a.u_rxbuf.u_macro                      0.805          0.734
-   u_port_a.u_txbuf_express.u_macro              0.851          0.574
-   u_port_a.u_txbuf_preempt.u_macro              0.773            0.4
-   u_port_b.u_gate_list.u_macro                  1.845          0.617
+   u_port_a.u_gate_list.u_macro                  1.668          0.825
+   u_port_a.u_rxbuf.u_macro                      0.805          0.733
+   u_port_a.u_txbuf_express.u_macro              0.851          0.573
+   u_port_a.u_txbuf_preempt.u_macro              1.101          0.718
+   u_port_b.u_gate_list.u_macro                  1.844          0.616
    u_port_b.u_rxbuf.u_macro                      1.074          1.104
-   u_port_b.u_txbuf_express.u_macro              0.867          0.422
-   u_port_b.u_txbuf_preempt.u_macro              1.208          0.635
-   u_stream_table.u_macro                         0.84          0.653
+   u_port_b.u_txbuf_express.u_macro              0.851          0.407
+   u_port_b.u_txbuf_preempt.u_macro              1.224          0.641
+   u_stream_table.u_macro                        0.911          3.178
 
    ECO layout, fast corner
    macro                                 read setup ns  input hold ns
-   u_port_a.u_gate_list.u_macro                  5.891          0.282
+   u_port_a.u_gate_list.u_macro                  5.891          0.287
    u_port_a.u_rxbuf.u_macro                      5.545          0.257
    u_port_a.u_txbuf_express.u_macro              5.541          0.193
-   u_port_a.u_txbuf_preempt.u_macro              5.547          0.212
+   u_port_a.u_txbuf_preempt.u_macro              5.622          0.287
    u_port_b.u_gate_list.u_macro                  5.945          0.195
    u_port_b.u_rxbuf.u_macro                       5.63          0.362
-   u_port_b.u_txbuf_express.u_macro              5.547          0.155
-   u_port_b.u_txbuf_preempt.u_macro              5.694          0.249
-   u_stream_table.u_macro                         5.54          0.278
+   u_port_b.u_txbuf_express.u_macro              5.541          0.148
+   u_port_b.u_txbuf_preempt.u_macro                5.7          0.251
+   u_stream_table.u_macro                        5.551          1.325
 
-The thinnest routed read margin is 0.773 ns (port A preemptable transmit
-buffer, slow corner) and the thinnest routed input hold 0.155 ns (port B
-express transmit buffer, fast corner).
+The thinnest routed read margin is 0.805 ns (port A receive buffer, slow
+corner) and the thinnest routed input hold 0.148 ns (port B express transmit
+buffer, fast corner). The stronger clock buffers moved two macros' clocks
+earlier: the clk_core skew, which counts the SRAM clock pins, went from
+0.551 ns to 0.584 ns.
 
-The whole sign-off of this layout is sign-off 03.
+The whole sign-off of this layout is sign-off 03 in the table of runs.
