@@ -27,14 +27,16 @@ failed and what went unchecked.
 13  550b191             eco          0.000       0.000     0.000   0          0    2.53      56.7   fail (one load)          c9e9b4a+
 14  550b191             eco          0.000       0.000     0.000   0          0    2.53      56.7   pass (stale pending row) 60ef06a
 15  550b191             eco          0.000       0.000     0.000   0          0    2.52      58.1   not run                  5987653
+16  d8d6a76             eco          -0.005      -0.005    0.000   0          0    2.62      56.9   whole run, sign-off 03   0b74c96
 ==  ==================  ===========  ==========  ========  ======  =========  ===  ========  =====  =======================  =========
 
 "fp" marks a cell area taken at the floorplan, after the scan swap. Run 01's
 utilization of 60.1% was measured after routing in its own folder. Runs 02 to
 08 ran on uncommitted states of the flow on top of commit 1da8a75, and a "+"
 marks a run whose flow had changes beyond the named commit, which the next
-commit holds. Run 14 is the committed flow on the current netlist, and its ECO
-layout (6_eco) is the one handed off.
+commit holds. Run 16 is the committed flow on the current netlist, and its ECO
+layout (6_eco) is the one handed off. Run 16's setup figure is the flow's own
+extraction; sign-off's slack check passes on the same layout (+0.033 ns).
 
 Records
 -------
@@ -54,6 +56,8 @@ Records
 * 13_single_mux.rst
 * 14_final.rst
 * 15_timing_driven.rst
+* 16_timing_fixes.rst
+* sizing.rst
 
 Whole sign-off runs
 -------------------
@@ -63,6 +67,8 @@ Whole sign-off runs
 ==  =========================  ================  ===============  ==============  ==================================
 01  finish of 1da8a75 netlist  14                -3.543 (shift)   -1.350 (shift)  signoff_01_first_whole.rst
 02  6_eco built from 550b191   18 (+3 stale)     +0.029           +0.109          signoff_02_final_layout.rst
+03  6_eco built from d8d6a76   25                +0.033           +0.076          signoff_03_timing_fixes.rst
 ==  =========================  ================  ===============  ==============  ==================================
 
-The per-lane RGMII tables of the second are in rgmii_lanes_550b191.rst.
+The per-lane RGMII tables of the second are in rgmii_lanes_550b191.rst, those of
+the third in rgmii_lanes_d8d6a76.rst.
