@@ -63,3 +63,39 @@ Excerpt of the run's output::
    OPEN  record       0 of 1 items passed, 0 s
    SIGNOFF FAIL tsn_controller (not signed off): 25 passed; failed: bench, coverage, gatesim; open: mutants, record; not applicable: frozen, rebuilt, levels, faults
    figures: setup_slack_ns=0.033312 hold_slack_ns=0.075545 power_mw=92.485 synth_cells=98197
+
+Bench, coverage, gate-level runs and mutants after the bench changes
+--------------------------------------------------------------------
+
+With the rollover SFD placed by clk_core phase (commit 8075e31) and the
+bench's new checks for the mutant survivors (commits d35fa6e to b114990),
+``signoff run --only bench,coverage,gatesim,mutants`` on the same layout and
+netlist passes bench (18 of 18), coverage and gatesim (20 of 20, synthesized
+and final netlists, from three seeds and all-ones). The workload run prints
+``FIGURE line_rate_pct 100.00``.
+
+The mutant draw stays open. In the CI run of commit e7fa7d1 it caught 22 of
+30 in all (85% needed) and passed control; a run on the bench branch before
+the merge caught 23 of 30 and 15 of 20. The survivors of the CI run, with
+the test each needs:
+
+==========================================================  =====================================================
+Survivor                                                    Test that should catch it
+==========================================================  =====================================================
+gate_control best[6] stuck at 0 in the window compare       two windows per class differing in bit 6 and a frame
+                                                            that fits only the longer one
+tx_queues queue 1 entry 2 never reset                       probably not observable (read only after a write)
+time_unit seconds_plus[47] inverted                         a time set near the top of the 48-bit seconds
+mac_merge_rx port B start fragment never matched            preemptable fragments received on port B, checked
+mac_tx packet_sent early                                    a counter read in the cycles before the frame ends
+rgmii_rx port B start on an odd end                         a one-nibble packet on port B, once the documents
+                                                            say what it counts
+stream table read during a write                            table writes while lookups are in flight
+tx clock mux select stuck in test mode                      a shift-mode run that checks txc follows scan_clk
+host_ingress word count bit 9 inverted                      frames at and just over MAX_SDU, checked for drop
+mac_rx port B no packet error on a cut                      a receive cut (not a flush) on port B
+RX link table entry 5 written without link_write            long preemptable receives interleaved with express
+rx_writer job popped while the walker is busy               back-to-back multi-block drops, free blocks checked
+stream_filter IPV slot not loaded                           back-to-back IPV frames in every slot
+verify attempt count not incremented                        the verify failure run (at least 1 ms, not run)
+==========================================================  =====================================================

@@ -11,43 +11,50 @@ the gate lists and the stream table.
 
 ## Status
 
-The block is not signed off. The last whole sign-off run (sign-off 02 in [runs/](runs/), on the layout built from
-commit 550b191) leaves open the items of [signoff/pending](signoff/pending). The flow of commit 60ef06a (one clock
-mux per domain, clk_bus balanced at the mux input, centred RGMII lanes) then closed the clock and lane targets:
-on a clean build of commit 0b8b0d7 sign-off's slack, clocks and electrical checks pass, but the whole run has not
-been repeated on that layout. The layout itself is clean: DRC,
-LVS, routing, antenna, grid, IR drop, power, equivalence with the synthesized netlist and with the RTL, crossings,
-structure, and setup and hold in both modes at every corner pass (worst setup +0.029 ns, worst hold +0.109 ns).
-Since commit fdcd57b all ten testbench runs pass on the RTL (sign-off's bench check); the gate-level runs,
-coverage and mutants have not yet been seen to pass with that bench. Also open are two misses of our floorplan check that CI lists with their reasons (54.9% utilization after
-placement, and three scan chains that pass from a rising-edge head flop to falling-edge flops). 
+The block is not signed off. The last whole sign-off run (sign-off 03 in [runs/](runs/)) is on the layout built
+from commit d8d6a76 with the flow of commit 0b74c96 (layout run 16). Every layout and timing check passes there:
+setup and hold in both modes at slow, typical and fast (worst setup +0.033 ns, worst hold +0.076 ns), DRC, LVS,
+routing, antenna, grid, IR drop, power, electrical, clocks, equivalence with the synthesized netlist and with the
+RTL, crossings, structure, constraints and macros. After the bench's rollover fix the bench (all ten runs),
+coverage and the gate-level runs pass on the same netlists. Still open are the mutant draw (22 or 23 of 30
+caught where 85% is needed) and the run record, which is written only from a run with nothing open.
 
-RTL freeze is declared at commit 550b191, the RTL of the layout above: from there on an RTL change needs a reason
-from a report, a review or a failing test, named in its commit. CI runs coverage from then on (90% of lines and
-branches, passing) and the mutant draw, which is still open.
+Placed timing meets its target: with timing-driven placement and the RTL's register stages, the placed WNS at the
+slow corner in func mode is -0.208 ns against the -0.43 ns bound (it was -6.747 ns at the freeze RTL with the
+earlier placement). Our own checks pass every clock, lane, utilization and scan target on that layout. Open items,
+each with its reason, are in [signoff/pending](signoff/pending): the mutant draw, the run record, the bench's
+list of rules it does not exercise and of new checks not yet seen to fail, and two gate control faults found outside the bench (a stale list read after a wrap, and a scan
+that never restarts when the gate is disabled between placing a change and its swap).
+
+RTL freeze is declared at commit 550b191. Changes since, each with the report that gave its reason in its commit:
+register stages for the placed-timing target (register reads, the host stream and its room, credit and meter
+sums, the selection's head, the receive CRC start, the push and the merge's sender), and fixed selects in the
+merge and the stream filter, which the mutant check's netlist front end misread.
 
 | Target (specification) | Measured | Where from |
 |---|---|---|
-| Clock 117.5 MHz (8.51 ns), func and shift, slow and fast corners, 5% OCV | setup and hold met in both modes at slow, typical and fast | sign-off 02, slack |
-| RGMII transmit lanes within ±0.3 ns of TXC at both corners | all 80 lane-edge rows pass, late skew at most +137 ps at slow (window -250 to +150 ps) | layout run 14 (flow of 60ef06a), our lane check; sign-off slack |
-| RGMII receive lanes captured with positive setup and hold at both corners | met, at least +348 ps setup and +566 ps hold | sign-off 02, slack; [runs/rgmii_lanes_550b191.rst](runs/rgmii_lanes_550b191.rst) |
-| TXC duty cycle 45 to 55% | 49.2 to 50.8% slow, 49.7 to 50.3% fast | layout run 14, our target check |
-| Skew among each port's launch or capture flops ≤ 150 ps | 11 ps launch, 55 ps capture at slow | layout run 14, our target check |
-| clk_core skew ≤ 0.6 ns | 0.570 ns slow, 0.235 ns fast | layout run 14, our target check |
-| clk_core insertion delay ≤ 2.7 ns | 2.571 ns slow, 0.996 ns fast | layout run 14, our target check |
-| clk_bus balanced to clk_core within 0.2 ns (plan) | inside the clk_core range at slow, 0.013 ns outside at fast | layout run 14, our target check |
-| Clocks: built trees, slew, registers at ports near their mean (sign-off clocks) | pass; setup +0.0002 ns, hold +0.097 ns | sign-off slack, clocks and electrical on a clean build of commit 0b8b0d7 |
-| Utilization 56% | 56.7% | our target check |
-| Static IR drop ≤ 3% per rail | 0.12% (1.49 mV), fed where an assumed chip TopMetal2 grid of 200 um pitch crosses the TopMetal1 straps | sign-off 02, ir |
-| Power (workload run, typical corner) | 83.5 mW, of it 27.9 mW in the clock trees | sign-off 02, power |
-| DRC (no waiver) and LVS | pass (main rules; density and extra rules not run) | sign-off 02, drc, lvs |
-| Line rate on both ports both ways (FIGURE line_rate_pct 100) | 100 in the workload run (goal passes) | sign-off 02, bench and goals; bench check on fdcd57b |
-| Cells about 31,000 (estimate; sign-off ceiling 62,000 x 1.5) | 95,558 cells, 91,363 without buffers and ties, 24,891 registers | synthesis of commit 550b191 |
+| Clock 117.5 MHz (8.51 ns), func and shift, slow, typical and fast corners, 5% OCV | setup and hold met in both modes, worst setup +0.033 ns, worst hold +0.076 ns | sign-off 03, slack |
+| Placed WNS within 5% of the period (-0.43 ns), slow corner, func | -0.208 ns, 17 endpoints under 0 | layout run 16, place report |
+| RGMII transmit lanes within ±0.3 ns of TXC at both corners | all 80 lane-edge rows pass, skew -211 to +138 ps at slow (window -250 to +150 ps) | layout run 16, our lane check; [runs/rgmii_lanes_d8d6a76.rst](runs/rgmii_lanes_d8d6a76.rst) |
+| RGMII receive lanes captured with positive setup and hold at both corners | at least +220 ps setup and +685 ps hold | layout run 16, our lane check; sign-off 03, slack |
+| TXC duty cycle 45 to 55% | 49.4 to 50.9% slow, 49.7 to 50.4% fast | layout run 16, our target check |
+| Skew among each port's launch or capture flops ≤ 150 ps | 85 ps launch, 84 ps capture at slow | layout run 16, our target check |
+| clk_core skew ≤ 0.6 ns (SRAM clock pins included) | 0.584 ns slow, 0.233 ns fast | layout run 16, our target check |
+| clk_core insertion delay ≤ 2.7 ns | 2.550 ns slow, 1.013 ns fast | layout run 16, our target check |
+| clk_bus balanced to clk_core within 0.2 ns (plan) | 0.010 ns outside the clk_core range at slow, 0.037 ns at fast | layout run 16, our target check |
+| SRAM read and input hold (review finding R19) | read at least +0.805 ns slow, input hold at least +0.148 ns fast | layout run 16, SRAM slack report |
+| Clocks: built trees, slew, registers at ports near their mean (sign-off clocks) | pass | sign-off 03, clocks and electrical |
+| Utilization 56% | 56.9% routed (54.2% placed) | layout run 16, our target and floorplan checks |
+| Static IR drop ≤ 3% per rail | 0.097% (1.16 mV), fed where an assumed chip TopMetal2 grid of 200 um pitch crosses the TopMetal1 straps | sign-off 03, ir |
+| Power (workload run, typical corner) | 92.5 mW, of it 31.7 mW in the clock trees | sign-off 03, power |
+| DRC (no waiver) and LVS | pass (main rules; density and extra rules not run) | sign-off 03, drc, lvs |
+| Line rate on both ports both ways (FIGURE line_rate_pct 100) | 100 in the workload run (goal passes) | sign-off 03, bench and goals |
+| Cells about 31,000 (estimate; sign-off ceiling 62,000 x 1.5) | 98,206 cells, 92,892 without buffers and ties, 25,843 registers | synthesis of commit d8d6a76; [runs/sizing.rst](runs/sizing.rst) |
 
 The planned size of about 31,000 cells does not hold for the specified function: the registers alone come to
 about 25,000. QUEUE_DEPTH is at the bottom of its range (4), and the area was cut unit by unit without cutting
-function; see [runs/](runs/) for the counts. The die is therefore 3,034 x 2,177 um, about 1.9 times the planned
-area.
+function; [runs/sizing.rst](runs/sizing.rst) has the counts. The die is therefore 3,069 x 2,200 um, about 1.9
+times the planned area, and the logic cells stand 108 under sign-off's size ceiling.
 
 ## Documents
 
