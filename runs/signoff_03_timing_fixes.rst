@@ -99,3 +99,12 @@ rx_writer job popped while the walker is busy               back-to-back multi-b
 stream_filter IPV slot not loaded                           back-to-back IPV frames in every slot
 verify attempt count not incremented                        the verify failure run (at least 1 ms, not run)
 ==========================================================  =====================================================
+
+Excerpt of that run's output::
+
+   PASS  bench        18 of 18 items passed, 94 s
+   PASS  coverage     3 of 3 items passed, 100 s
+   PASS  gatesim      20 of 20 items passed, 318 s
+   OPEN  mutants      1 of 2 items passed, 749 s
+           fail all: 73.333 % (at least 85), 22 of 30 caught (1 others proved equivalent, 1 set aside); see /var/
+   SIGNOFF PARTIAL tsn_controller (not signed off): 3 passed; open: mutants; not run: lock, design, size, equiv, 
