@@ -100,11 +100,15 @@ stream_filter IPV slot not loaded                           back-to-back IPV fra
 verify attempt count not incremented                        the verify failure run (at least 1 ms, not run)
 ==========================================================  =====================================================
 
-Excerpt of that run's output::
+Excerpt of that run's output (pending reason left out)::
 
    PASS  bench        18 of 18 items passed, 94 s
    PASS  coverage     3 of 3 items passed, 100 s
    PASS  gatesim      20 of 20 items passed, 318 s
    OPEN  mutants      1 of 2 items passed, 749 s
-           fail all: 73.333 % (at least 85), 22 of 30 caught (1 others proved equivalent, 1 set aside); see /var/
-   SIGNOFF PARTIAL tsn_controller (not signed off): 3 passed; open: mutants; not run: lock, design, size, equiv, 
+           fail all: 73.333 % (at least 85), 22 of 30 caught (1 others proved equivalent, 1 set aside); see
+         build/signoff/tsn_controller/mutants/mutants.csv
+   SIGNOFF PARTIAL tsn_controller (not signed off): 3 passed; open: mutants; not run: lock, design, size,
+         equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc,
+         lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels,
+         goals, faults, record
