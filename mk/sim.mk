@@ -26,9 +26,8 @@ SIM_MACRO_MODELS := \
   $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 SIM_CELLS := $(SIM_DIR)/cells.sv
 
-SIM_FLAGS := --binary --timing -O2 --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
-  --x-initial unique --x-assign unique --output-split-cfuncs 1000 --build-jobs $(SIM_JOBS) \
-  -MAKEFLAGS OPT_FAST=-O1
+SIM_FLAGS := --cc --main --exe --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000
 
 $(SIM_CELLS):
 	mkdir -p $(SIM_DIR)
@@ -51,6 +50,8 @@ $(SIM_BINARY): design.json $(SIM_RTL) $(SIM_BENCH) $(SIM_CELLS)
 	$(VERILATOR) $(SIM_FLAGS) --top-module $(SIM_TOP) -Mdir $(SIM_DIR)/obj -o ../bench \
 	  $(SIM_CELLS) $(SIM_MACRO_MODELS) $(SIM_RTL) $(SIM_BENCH) > $(SIM_DIR)/build.log 2>&1 \
 	  || { grep -A4 '%Error' $(SIM_DIR)/build.log | head -40; exit 1; }
+	$(MAKE) -s -C $(SIM_DIR)/obj -f V$(SIM_TOP).mk -j $(SIM_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(SIM_DIR)/build.log 2>&1 \
+	  || { tail -40 $(SIM_DIR)/build.log; exit 1; }
 
 # Every run of design.json. A run passes only when its last line, before the simulator's closing report, is
 # BENCH PASS.
