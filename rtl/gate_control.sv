@@ -1119,4 +1119,20 @@ module gate_control
   assign oper_base_time_sec_lo = oper_base_s[31:0];
   assign oper_base_time_sec_hi = oper_base_s[47:32];
 
+  // ---------------------------------------------------------------------------------------------------------------
+  // gate latency bound
+
+  // Verification only, no logic. Selection must see the next entry's gate states within 5 cycles of the time of day
+  // reaching the running entry's end, that cycle counted as the first. tx_select reads gate_states without a
+  // register, so gate_states in cycle 5 is what selection uses. The bound is not visible at the pins, so it is
+  // asserted here. An end that is already past when its entry starts, as when a forward step is caught up, has no
+  // rising edge and is left out.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(gate_enable && (oper_valid || target_set) && {time_seconds, time_ns} >= {target_s, target_ns}, 4)
+    && !$past(gate_enable && (oper_valid || target_set) && {time_seconds, time_ns} >= {target_s, target_ns}, 5)
+    |-> !gate_enable
+        || ($past(switch_entry, 3) && gate_states == $past(next_gates, 3))
+        || ($past(switch_entry, 2) && gate_states == $past(next_gates, 2))
+        || ($past(switch_entry, 1) && gate_states == $past(next_gates, 1)));
+
 endmodule
