@@ -18,6 +18,14 @@ set_clock_uncertainty -setup 0.511 [get_clocks clk_bus]
 set_clock_uncertainty -setup 0.15 [get_clocks {clk_tx txc_a txc_b rxc_a rxc_b}]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# The chip may deliver clk_bus up to 0.1 ns before or after every second clk_core edge at the ports, as the
+# integration notes allow. The two trees share no path inside the block, so each bus to core and core to bus
+# path carries that offset on top of its own uncertainty, for setup and hold.
+set_clock_uncertainty -setup 0.356 -from [get_clocks clk_bus] -to [get_clocks clk_core]
+set_clock_uncertainty -setup 0.611 -from [get_clocks clk_core] -to [get_clocks clk_bus]
+set_clock_uncertainty -hold 0.15 -from [get_clocks clk_bus] -to [get_clocks clk_core]
+set_clock_uncertainty -hold 0.15 -from [get_clocks clk_core] -to [get_clocks clk_bus]
+
 # Clock tree
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
