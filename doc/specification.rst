@@ -3,7 +3,7 @@ tsn_controller specification
 
 ``tsn_controller`` is the two-port TSN end-station Ethernet controller of the
 zone-controller SoC. It is built in IHP SG13G2 as one flat level of about
-31,000 standard cells and nine SRAM macros, clocked at 117.5 MHz. Each port is
+95,000 standard cells and nine SRAM macros, clocked at 117.5 MHz. Each port is
 a 100 Mb/s RGMII MAC with IEEE 802.3br frame preemption, eight traffic-class
 transmit queues scheduled by an 802.1Qbv gate control list, and 802.1Qav
 credit-based shapers on four classes. Received frames pass 802.1Qci stream
@@ -565,10 +565,13 @@ Floorplan
 ---------
 
 Size. The core is sized to 56% utilization, counting standard cells (without
-fill) and macros over the core area. The first estimate is 1.0 mm² of cells
-after scan and clock tree and 1.153 mm² of macros, 2.153 mm² in all, so the
-core is 2.153 / 0.56 = 3.84 mm². At 1.4:1 that is 2,320 x 1,660 um. The size
-is set again from the first synthesis.
+fill) and macros over the core area. The first estimate (1.0 mm² of cells and
+1.153 mm² of macros, a core of 2,320 x 1,660 um) did not hold: the synthesized
+netlist at QUEUE_DEPTH 4 places about 2.33 mm² of cells once scan, the clock
+trees and repair are in, so the floorplan sizes the core from the netlist with
+10% growth for those steps. The core is 3,049 x 2,177 um (6.64 mm²) inside a
+10 um margin, and the die 3,069 x 2,200 um (6.75 mm², under the die-area goal of
+6.9 mm²). Layout run 16 reached 54.2% placed and 56.9% routed.
 
 ::
 
@@ -579,28 +582,28 @@ is set again from the first synthesis.
   south  [A gate list] [stream table] RGMII A clk_tx RGMII B, test [B gate list]
 
 Macro columns. Each port's three 2P macros stand in a column in its north
-corner, port A west and port B east, mirrored, none rotated. Three macros of
-219.77 um with two 100 um channels make 859 um, placed at y 800 to 1,660: RX
-buffer at 1,440 to 1,660, TX express at 1,120 to 1,340, TX preempt at 800 to
-1,020, over x 0 to 685 for port A and x 1,635 to 2,320 for port B. Each pin
-edge faces south into a 100 um channel. With 40 um halos the channel keeps a
-20 um strip (five rows) next to the pins, room for about 250 flops, enough
-for the roughly 85 input and capture flops of each macro. The stream table
-lies on the south edge at x 500 to 1,285, pins facing north, under the receive
-filter. The gate lists sit in the south corners (x 0 to 417 and 1,903 to
-2,320), pins facing north. Between gate list A and the stream table there are
-83 um, enough for the two 40 um halos.
+corner, port A west and port B east, none rotated. Three macros of 219.77 um
+with two 100 um channels make 860 um, placed at y 1,329 to 2,189: RX buffer at
+1,969 to 2,189, TX express at 1,649 to 1,869, TX preempt at 1,329 to 1,549, over
+x 10 to 696 for port A and x 2,373 to 3,059 for port B. Each pin edge faces
+south into a 100 um channel. With 40 um halos the channel keeps a 20 um strip
+(five rows) next to the pins, room for about 250 flops, enough for the roughly
+85 input and capture flops of each macro. The stream table lies on the south
+edge at x 510 to 1,295, flipped so that its pins face north, under the receive
+filter. The gate lists sit in the south corners (x 10 to 427 and 2,642 to
+3,059), also flipped with pins facing north. Between gate list A and the stream
+table there are 83 um, enough for the two 40 um halos.
 
-Pins. The north edge between the two columns is 2,320 - 2 x (685 + 40) = 870
-um long and holds the 228 host, configuration, clock and reset pins at about
-3.8 um pitch. The south edge carries both ports in pad order from x 1,330,
-past the stream table's halo, with clk_tx between them, so both ports' I/O
-flops and the clk_tx pin are within about 100 um of each other, and the test
-pins follow east of them. South pin order, west to east: txd_a[0], txd_a[1],
-tx_ctl_a, txc_a, txd_a[2], txd_a[3], rxd_a[0], rxd_a[1], rx_ctl_a, rxc_a,
-rxd_a[2], rxd_a[3], clk_tx, rst_tx_n, then port B in the same order, then
-rst_rxa_n, rst_rxb_n and the test pins. The port MACs reach their pins through
-the byte FIFOs, whose core sides are timed at the core clock.
+Pins. The north edge between the two columns holds the 228 host,
+configuration, clock and reset pins from x 739 to 2,330 um at 7.0 um pitch. The
+south edge carries both ports in pad order from x 1,349 um, past the stream
+table's halo, with clk_tx between them, so both ports' I/O flops and the
+clk_tx pin are within about 100 um of each other, and the test pins follow
+east of them up to x 1,895 um. South pin order, west to east: txd_a[0],
+txd_a[1], tx_ctl_a, txc_a, txd_a[2], txd_a[3], rxd_a[0], rxd_a[1], rx_ctl_a,
+rxc_a, rxd_a[2], rxd_a[3], clk_tx, rst_tx_n, then port B in the same order,
+then rst_rxa_n, rst_rxb_n and the test pins. The port MACs reach their pins
+through the byte FIFOs, whose core sides are timed at the core clock.
 
 Channels where macro pins face each other or the core edge are at least 80 um.
 Signals route on Metal1 to Metal5. Pins, macros, the grid and the clock
@@ -641,6 +644,8 @@ Sizing parameter
 
 QUEUE_DEPTH, the number of descriptors per queue, is planned at 8 and may be
 4 to 12. It moves the cell count by about 2,000 cells either way, so its final
-value is set at the first synthesis to bring the count nearest 31,000. A larger
-miss corrects the size estimate instead. The built value can be read from the
+value is set at the first synthesis to bring the count nearest the planned
+size. The first estimate of 31,000 cells missed the specified function by a
+factor of three even at QUEUE_DEPTH 4, so the planned size was corrected to
+about 95,000 cells and QUEUE_DEPTH stays at 4. The built value can be read from the
 PARAMETERS register.

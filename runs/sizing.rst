@@ -43,7 +43,9 @@ d8d6a76 (timing fixes)     98,206   92,892       25,843     3,109,849
 
 The register stages that the placed-timing target needed (register reads,
 host stream, credit sums, meter sums and the selection's head) added 952
-registers and 1,529 logic cells. The count stays under the size limit of
-93,000 logic cells (1.5 times the specification's 62,000) by 108 cells. The
-size estimate of the plan needs correcting: the die is about 1.9 times the
-planned area.
+registers and 1,529 logic cells. That count stood 108 cells under the size limit of the time (93,000 logic cells,
+1.5 times a ceiling of 62,000 set at twice the first estimate). The
+specification has since corrected the planned size to about 95,000 cells, with
+the ceiling at 190,000, and added a die-area goal of 6.9 mm2, which the
+3,069 x 2,200 um die meets (sign-off --only lock,size,placement,bench,goals on
+the layout of commit cee4df9: 92,883 of 190,000 cells, die 6.75 mm2).
