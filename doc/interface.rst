@@ -133,6 +133,10 @@ the end of the payload, without FCS. The MAC adds preamble, SFD or SMD, pads the
 frame to 60 bytes and appends the FCS. TUSER is taken from the first beat of a
 frame and ignored on later beats. The host may leave tvalid low between beats.
 
+Padding. A frame of L bytes with L below 60 leaves the MAC as its L bytes,
+60 - L pad bytes of value 0x00 and the FCS, which is computed over all 60 bytes,
+pad included. Such a frame is always sent whole, in one mPacket.
+
 Every beat except the last has tkeep 4'b1111. The last beat has tkeep 4'b0001,
 4'b0011, 4'b0111 or 4'b1111. Any other tkeep value is a tkeep hole.
 
@@ -250,25 +254,64 @@ has its internal priority enabled replaces the class.
 Received frames shorter than 64 bytes with FCS are runts, longer than 1,522
 bytes with FCS are oversize, and neither is delivered.
 
+Odd nibble counts. The line side assembles bytes from the delimiter on (the
+first two nibbles after the 0x5 preamble nibbles) and drops a nibble left over
+when RX_DV falls. Both ports behave the same. With MAC_CTRL.rx_enable 1:
+
+===================================================== ===========================================================
+Carrier event (RX_DV high)                            Outcome
+===================================================== ===========================================================
+one nibble, or nibbles without a whole delimiter      ignored: nothing reaches the MAC, no timestamp, no counter
+a delimiter followed by one nibble (or none)          the delimiter arrives as an mPacket without data and FCS:
+                                                      SFD counts in RX_RUNTS, SMD-S in RX_FRAGMENTS and
+                                                      RX_ASSEMBLY_ERRORS, an unknown SMD in RX_SMD_ERRORS, and
+                                                      SMD-C, SMD-V and SMD-R count nowhere; nothing is delivered
+a frame followed by one nibble (any odd count)        the nibble is dropped and the frame ends at its last whole
+                                                      byte, then the usual FCS and length checks apply, so a frame
+                                                      whose whole bytes are good is delivered and counted in
+                                                      RX_FRAMES
+===================================================== ===========================================================
+
+An SFD or SMD-S in such an mPacket still captures its context's timestamp, which
+the next frame of that context replaces.
+
 Timestamps
 ----------
 
-Times are 80 bits: 48 bits of seconds and 32 bits of nanoseconds. A timestamp
-is the time of day at a clk_core edge a fixed pipeline after the event at the
-pins, with one clk_core period of synchronizer uncertainty:
+Times are 80 bits: 48 bits of seconds and 32 bits of nanoseconds. The
+reference point of a timestamp is the delimiter (SFD or SMD-S) at the block's
+RGMII pins. The stamp is the time of day held in one clk_core cycle, a fixed
+number of cycles after the cycle in which the reference point falls. The design
+does not subtract this pipeline offset, so the stamp is later than the pin
+time by the offset below. The event crosses into clk_core as a toggle through a
+two-flop synchronizer, which can take one cycle more when the edges come close.
 
-* transmit: the stamp is later than the clk_tx rising edge that puts the first
-  nibble of the SFD or SMD-S on txd by more than 2 and at most 4 clk_core
-  periods (17.0 to 34.0 ns at the nominal increment),
-* receive: the stamp is later than the rxc rising edge at which the first
-  nibble of the SFD or SMD-S is at rxd by more than two rxc periods plus 2
-  clk_core periods and at most two rxc periods plus 4 clk_core periods (97.0 to
-  114.1 ns). The first nibble of 0xD5 equals a preamble nibble, so the start is
-  known only once the second nibble has been sampled.
+========= ============================================== ======================== ===========
+Direction Reference point                                Offset (clk_core cycles) Uncertainty
+========= ============================================== ======================== ===========
+Transmit  rising clk_tx edge that puts the first TXD     3                        +1 cycle
+          nibble of the SFD or SMD-S on the pins
+Receive   rising rxc edge at which the first RXD nibble  two rxc periods, then 3  +1 cycle
+          of the SFD or SMD-S is sampled at the pins
+========= ============================================== ======================== ===========
 
-The host subtracts the middle of these bands (25.5 ns on transmit, 105.5 ns on
-receive) when it needs the time at the pins. An SMD-C never makes a timestamp.
-Each receive context (express and preemptable, per port) keeps its own stamp.
+Counted in cycles, a transmit stamp whose reference point falls in cycle n is
+the time of day of cycle n+3 or n+4. On receive the start is
+known only two rxc periods later, because the first nibble of 0xD5 equals a
+preamble nibble and only the second one tells them apart. If that later point
+falls in cycle m, the stamp is the time of day of cycle m+3 or m+4. At 25 MHz
+rxc, m is 9 or 10 cycles after n, so a receive stamp is 12 to 14 cycles after
+the cycle of its reference point. A pin event at the same instant as a
+clk_core edge falls in the cycle that this edge begins. The counts are taken
+at the clock ports and pins without the delays of the layout, whose clock
+insertion and output delays can move a stamp by one more cycle in a
+gate-level run.
+
+At the nominal increment the offset is 25.5 ns on transmit and 105.5 ns
+(80 ns plus 3 cycles) on receive, and the host subtracts these when it needs
+the time at the pins. An SMD-C, a verify or a respond mPacket never makes a
+timestamp. Each receive context (express and preemptable, per port) keeps its
+own stamp.
 
 Register map
 ------------
