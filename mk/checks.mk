@@ -12,6 +12,7 @@ CHECK_DB ?= $(PNR_DIR)/6_eco.odb
 CHECK_SPEF_SLOW ?= $(PNR_DIR)/6_eco.slow.spef
 CHECK_SPEF_FAST ?= $(PNR_DIR)/6_eco.fast.spef
 CHECK_SDC ?= constraints/func.sdc
+CHECK_SDC_SHIFT ?= constraints/shift.sdc
 
 # Scan shift of the final netlist
 CHECK_NETLIST ?= $(PNR_DIR)/6_eco.v
@@ -46,23 +47,26 @@ check-simulator:
 	@if [ -z "$(strip $(SIM_FOUR_STATE))" ] || [ -z "$(strip $(SIM_KIT_OPTIONS))" ]; then \
 	  echo "FAIL the tool include defines no SIM_FOUR_STATE or SIM_KIT_OPTIONS"; exit 1; fi
 
-# Timing of the layout, one session a corner
+# Timing of the layout, one session a corner and mode
 check-timing-reports:
-	$(call require,$(CHECK_DB) $(CHECK_SPEF_SLOW) $(CHECK_SPEF_FAST) $(CHECK_SDC))
+	$(call require,$(CHECK_DB) $(CHECK_SPEF_SLOW) $(CHECK_SPEF_FAST) $(CHECK_SDC) $(CHECK_SDC_SHIFT))
 	@mkdir -p $(CHECK_DIR)
-	@for corner in slow fast; do \
+	@for mode in func shift; do for corner in slow fast; do \
 	  if [ $$corner = slow ]; then spef=$(CHECK_SPEF_SLOW); else spef=$(CHECK_SPEF_FAST); fi; \
-	  rm -f $(CHECK_DIR)/targets_$$corner.txt; \
-	  CHECK_CORNER=$$corner CHECK_DB=$(CHECK_DB) CHECK_SPEF=$$spef CHECK_SDC=$(CHECK_SDC) \
-	  CHECK_OUT=$(CHECK_DIR)/targets_$$corner.txt \
+	  if [ $$mode = func ]; then sdc=$(CHECK_SDC); name=targets_$$corner; \
+	  else sdc=$(CHECK_SDC_SHIFT); name=targets_shift_$$corner; fi; \
+	  rm -f $(CHECK_DIR)/$$name.txt; \
+	  CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_DB=$(CHECK_DB) CHECK_SPEF=$$spef CHECK_SDC=$$sdc \
+	  CHECK_OUT=$(CHECK_DIR)/$$name.txt \
 	  timeout $(CHECK_TIMEOUT) taskset -c $(CHECK_CPUS) $(TIMER) scripts/checks/timing_targets.tcl \
-	    > $(CHECK_DIR)/targets_$$corner.log 2>&1 \
-	    || { tail -n 5 $(CHECK_DIR)/targets_$$corner.log; \
-	         echo "FAIL the timer stopped at the $$corner corner ($(CHECK_DIR)/targets_$$corner.log)"; exit 1; }; \
-	done
+	    > $(CHECK_DIR)/$$name.log 2>&1 \
+	    || { tail -n 5 $(CHECK_DIR)/$$name.log; \
+	         echo "FAIL the timer stopped at the $$corner corner in $$mode ($(CHECK_DIR)/$$name.log)"; exit 1; }; \
+	done; done
 
 check-targets: check-timing-reports
-	$(PYTHON) scripts/checks/report_targets.py targets $(CHECK_DIR)/targets_slow.txt $(CHECK_DIR)/targets_fast.txt
+	$(PYTHON) scripts/checks/report_targets.py targets $(CHECK_DIR)/targets_slow.txt $(CHECK_DIR)/targets_fast.txt \
+	  $(CHECK_DIR)/targets_shift_slow.txt $(CHECK_DIR)/targets_shift_fast.txt
 
 check-lanes: check-timing-reports
 	$(PYTHON) scripts/checks/report_targets.py lanes $(CHECK_DIR)/targets_slow.txt $(CHECK_DIR)/targets_fast.txt \
@@ -120,9 +124,18 @@ endef
 check-selftest: check-simulator
 	@mkdir -p $(CHECK_DIR)/selftest
 	$(call expect_failure,late clock pin,$(PYTHON) scripts/checks/report_targets.py targets \
-	  $(CHECK_CASES)/targets_bad_slow.txt $(CHECK_CASES)/targets_bad_fast.txt,clk_core insertion at slow)
+	  $(CHECK_CASES)/targets_bad_slow.txt $(CHECK_CASES)/targets_bad_fast.txt \
+	  $(CHECK_CASES)/targets_shift_slow.txt $(CHECK_CASES)/targets_shift_fast.txt,clk_core insertion at slow in func)
+	$(call expect_failure,late clock pin in shift,$(PYTHON) scripts/checks/report_targets.py targets \
+	  $(CHECK_CASES)/targets_func_slow.txt $(CHECK_CASES)/targets_bad_fast.txt \
+	  $(CHECK_CASES)/targets_shift_late_slow.txt $(CHECK_CASES)/targets_shift_fast.txt,clk_core insertion at slow in shift)
+	$(call expect_failure,clk_bus ahead of the clk_core registers,$(PYTHON) scripts/checks/report_targets.py targets \
+	  $(CHECK_CASES)/targets_bus_slow.txt $(CHECK_CASES)/targets_bad_fast.txt \
+	  $(CHECK_CASES)/targets_shift_slow.txt $(CHECK_CASES)/targets_shift_fast.txt,clk_bus outside clk_core registers)
 	$(call expect_failure,lane outside its window,$(PYTHON) scripts/checks/report_targets.py lanes \
 	  $(CHECK_CASES)/targets_bad_slow.txt $(CHECK_CASES)/targets_bad_fast.txt,txd_a[1] fall at slow)
+	$(call expect_failure,hold credit with the setup sign,$(PYTHON) scripts/checks/report_targets.py lanes \
+	  $(CHECK_CASES)/targets_credit_slow.txt $(CHECK_CASES)/targets_bad_fast.txt,slow: txd_a[0] has a hold credit)
 	$(call expect_failure,cut timing report,$(PYTHON) scripts/checks/report_targets.py targets \
 	  $(CHECK_CASES)/targets_cut.txt $(CHECK_CASES)/targets_bad_fast.txt,$(CHECK_CASES)/targets_cut.txt has no)
 	$(call expect_failure,chain behind a closed clock gate,$(MAKE) --no-print-directory -s check-selftest-scan,chain 5)

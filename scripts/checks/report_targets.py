@@ -17,6 +17,8 @@ UTILIZATION_TOLERANCE = 2.0
 TX_WINDOW = (-0.3 + 0.05, 0.3 - 0.15)
 
 PORTS = ("a", "b")
+MODES = ("func", "shift")
+DOMAINS = ("clk_core", "clk_bus", "clk_tx", "rxc_a", "rxc_b")
 TX_LANES = 5
 RX_LANES = 5
 
@@ -41,10 +43,11 @@ def parse(path):
     if not lines:
         raise ReportError(f"{path} is empty")
 
-    report = {"clocks": {}, "sinks": {}, "txc": {}, "launch": [], "capture": [], "tx_path": [], "rx_path": []}
-    fields_of = {"corner": 2, "database": 2, "spef": 2, "clock": 5, "sink": 8, "txc": 8, "launch": 9,
-                 "capture": 9, "tx_path": 12, "rx_path": 8, "utilization": 6, "parasitics": 3, "unannotated": 2,
-                 "end": 1}
+    report = {"clocks": {}, "sinks": {}, "muxes": {}, "txc": {}, "launch": [], "capture": [], "tx_path": [],
+              "rx_path": []}
+    fields_of = {"corner": 2, "mode": 2, "database": 2, "spef": 2, "clock": 5, "sink": 9, "mux": 20, "txc": 8,
+                 "launch": 9, "capture": 9, "tx_path": 12, "rx_path": 8, "utilization": 6, "parasitics": 3,
+                 "unannotated": 2, "end": 1}
     for line_number, line in enumerate(lines, 1):
         words = line.split()
         if not words:
@@ -65,14 +68,22 @@ def parse(path):
         def values(first):
             return [number(word, line_number) for word in words[first:]]
 
-        if kind in ("corner", "database", "spef"):
+        if kind in ("corner", "mode", "database", "spef"):
             report[kind] = words[1]
         elif kind == "clock":
             period, rise, fall = values(2)
             report["clocks"][words[1]] = {"period": period, "rise": rise, "fall": fall}
         elif kind == "sink":
+            if words[2] not in ("register", "macro"):
+                raise ReportError(f"{path} line {line_number}: sink kind '{words[2]}' is neither register nor macro")
             report["sinks"].setdefault(words[1], []).append(
-                {"pin": words[2], "clocks": words[3], "arrivals": values(4)})
+                {"pin": words[3], "kind": words[2], "clocks": words[4], "arrivals": values(5)})
+        elif kind == "mux":
+            stages = {}
+            for name, first in (("port", 2), ("input", 8), ("output", 14)):
+                stages[name] = {"pin": words[first], "clocks": words[first + 1],
+                                "arrivals": [number(word, line_number) for word in words[first + 2:first + 6]]}
+            report["muxes"][words[1]] = stages
         elif kind == "txc":
             report["txc"][words[1]] = {"pin": words[2], "clocks": words[3], "arrivals": values(4)}
         elif kind in ("launch", "capture"):
@@ -101,21 +112,32 @@ def parse(path):
         elif kind == "end":
             report["end"] = True
 
-    for key in ("corner", "parasitics", "utilization", "end"):
+    for key in ("corner", "mode", "parasitics", "utilization", "end"):
         if key not in report:
             raise ReportError(f"{path} has no {key} line")
-    for clock in ("clk_core", "clk_bus", "clk_tx") + tuple(f"txc_{port}" for port in PORTS) + \
-            tuple(f"rxc_{port}" for port in PORTS):
+    if report["mode"] not in MODES:
+        raise ReportError(f"{path}: unknown mode {report['mode']}")
+    if report["mode"] == "func":
+        clocks = ("clk_core", "clk_bus", "clk_tx") + tuple(f"txc_{port}" for port in PORTS) + \
+            tuple(f"rxc_{port}" for port in PORTS)
+        sink_clocks = ("clk_core", "clk_bus")
+    else:
+        clocks = sink_clocks = ("scan_clk",)
+    for clock in clocks:
         if clock not in report["clocks"]:
             raise ReportError(f"{path} has no clock {clock}")
-    for clock in ("clk_core", "clk_bus"):
+    for clock in sink_clocks:
         if not report["sinks"].get(clock):
             raise ReportError(f"{path} has no register clock pins on {clock}")
+    for domain in DOMAINS:
+        if domain not in report["muxes"]:
+            raise ReportError(f"{path} has no clock mux line for {domain}")
     for port in PORTS:
-        if port not in report["txc"]:
-            raise ReportError(f"{path} has no TXC arrival of port {port}")
-        expected = {"launch": 2 * (TX_LANES + 1), "capture": 2 * RX_LANES, "tx_path": 4 * TX_LANES,
-                    "rx_path": 4 * RX_LANES}
+        expected = {"launch": 2 * (TX_LANES + 1), "capture": 2 * RX_LANES}
+        if report["mode"] == "func":
+            if port not in report["txc"]:
+                raise ReportError(f"{path} has no TXC arrival of port {port}")
+            expected.update({"tx_path": 4 * TX_LANES, "rx_path": 4 * RX_LANES})
         for kind, count in expected.items():
             found = sum(1 for entry in report[kind] if entry["port"] == port)
             if found != count:
@@ -150,63 +172,100 @@ def clock_of(report, name):
     return clock
 
 
-def judge_targets(report, rows, failures, notes):
-    corner = report["corner"]
+def judge_targets(func, shift, rows, failures, notes):
+    corner = func["corner"]
 
-    def row(name, figure, limit, passed):
-        rows.append((corner, name, figure, limit, "pass" if passed else "FAIL"))
+    def row(mode, name, figure, limit, passed):
+        rows.append((corner, mode, name, figure, limit, "pass" if passed else "FAIL"))
         if not passed:
-            failures.append(f"{name} at {corner}")
+            failures.append(f"{name} at {corner} in {mode}")
 
-    parasitics = report["parasitics"]
-    unannotated = parasitics["missing"] + parasitics["partial"]
-    row("loaded drivers without parasitics", f"{unannotated:.0f}", "0", unannotated == 0)
-    if unannotated:
-        print(f"{corner}: no parasitics at {', '.join(parasitics['pins'][:4])}")
+    for report in (func, shift):
+        parasitics = report["parasitics"]
+        unannotated = parasitics["missing"] + parasitics["partial"]
+        row(report["mode"], "loaded drivers without parasitics", f"{unannotated:.0f}", "0", unannotated == 0)
+        if unannotated:
+            print(f"{corner} {report['mode']}: no parasitics at {', '.join(parasitics['pins'][:4])}")
 
-    core_clock = clock_of(report, "clk_core")
-    core = [latency(entry, core_clock, "clk_core pin") for entry in report["sinks"]["clk_core"]]
-    insertion = max(entry["late"] for entry in core)
-    skew = spread(core)
-    row("clk_core insertion", f"{insertion:.3f} ns", f"<= {CORE_INSERTION} ns", insertion <= CORE_INSERTION)
-    row("clk_core skew", f"{skew:.3f} ns", f"<= {CORE_SKEW} ns", skew <= CORE_SKEW)
-    latest = max(core, key=lambda entry: entry["late"])
-    earliest = min(core, key=lambda entry: entry["late"])
-    notes.append(f"{corner}: clk_core pins by late arrival, latest {latest['pin']} {latest['late']:.3f} ns, "
-                 f"earliest {earliest['pin']} {earliest['late']:.3f} ns")
+    # clk_core in both modes, SRAM clock pins included. In shift the domain's pins are those of clk_core in func.
+    core_clock = clock_of(func, "clk_core")
+    core = [latency(entry, core_clock, "clk_core pin") | {"kind": entry["kind"]} for entry in func["sinks"]["clk_core"]]
+    scan_clock = clock_of(shift, "scan_clk")
+    shift_sinks = {entry["pin"]: entry for entry in shift["sinks"]["scan_clk"]}
+    missing = [entry["pin"] for entry in core if entry["pin"] not in shift_sinks]
+    if missing:
+        raise ReportError(f"{corner}: {len(missing)} clk_core pins of func have no scan_clk arrival in shift, "
+                          f"{missing[0]} among them")
+    shift_core = [latency(shift_sinks[entry["pin"]], scan_clock, "clk_core pin in shift") for entry in core]
 
-    bus_clock = clock_of(report, "clk_bus")
-    bus = [latency(entry, bus_clock, "clk_bus pin") for entry in report["sinks"]["clk_bus"]]
-    below = min(entry["early"] for entry in core) - min(entry["early"] for entry in bus)
-    above = max(entry["late"] for entry in bus) - max(entry["late"] for entry in core)
+    for mode, report, pins, clock in (("func", func, core, core_clock), ("shift", shift, shift_core, scan_clock)):
+        insertion = max(entry["late"] for entry in pins)
+        skew = spread(pins)
+        row(mode, "clk_core insertion", f"{insertion:.3f} ns", f"<= {CORE_INSERTION} ns", insertion <= CORE_INSERTION)
+        row(mode, "clk_core skew", f"{skew:.3f} ns", f"<= {CORE_SKEW} ns", skew <= CORE_SKEW)
+        latest = max(pins, key=lambda entry: entry["late"])
+        earliest = min(pins, key=lambda entry: entry["late"])
+        notes.append(f"{corner} {mode}: clk_core pins by late arrival, latest {latest['pin']} {latest['late']:.3f} ns, "
+                     f"earliest {earliest['pin']} {earliest['late']:.3f} ns")
+
+        # Where the path to the latest pin spends its delay
+        mux = report["muxes"]["clk_core"]
+        port, mux_in, mux_out = (latency(mux[stage], clock, f"clk_core mux {stage}")["late"]
+                                 for stage in ("port", "input", "output"))
+        notes.append(f"{corner} {mode}: {mux['port']['pin']} port to {mux['input']['pin']} {mux_in - port:.3f} ns, "
+                     f"mux {mux_out - mux_in:.3f} ns, tree from the mux output to the latest pin "
+                     f"{insertion - mux_out:.3f} ns")
+        if insertion > CORE_INSERTION:
+            notes.append(f"{corner} {mode}: clk_core insertion misses its target by {insertion - CORE_INSERTION:.3f} ns")
+
+    # clk_bus against the clk_core registers. The SRAM clock pins run early on purpose and are listed apart.
+    registers = [entry for entry in core if entry["kind"] == "register"]
+    macros = [entry for entry in core if entry["kind"] == "macro"]
+    if not registers:
+        raise ReportError(f"{corner}: no clk_core register pins")
+    bus_clock = clock_of(func, "clk_bus")
+    bus = [latency(entry, bus_clock, "clk_bus pin") for entry in func["sinks"]["clk_bus"]]
+    below = min(entry["early"] for entry in registers) - min(entry["early"] for entry in bus)
+    above = max(entry["late"] for entry in bus) - max(entry["late"] for entry in registers)
     offset = max(below, above)
-    row("clk_bus outside clk_core", f"{offset:.3f} ns", f"<= {BUS_BALANCE} ns", offset <= BUS_BALANCE)
+    row("func", "clk_bus outside clk_core registers", f"{offset:.3f} ns", f"<= {BUS_BALANCE} ns",
+        offset <= BUS_BALANCE)
+    if macros:
+        mean = sum(entry["late"] for entry in registers) / len(registers)
+        leads = [mean - entry["late"] for entry in macros]
+        notes.append(f"{corner} func: {len(macros)} SRAM clock pins, {min(leads):.3f} to {max(leads):.3f} ns ahead "
+                     f"of the clk_core register mean ({mean:.3f} ns); clk_bus reaches {below:.3f} ns before and "
+                     f"{above:.3f} ns after the register range (negative: inside it)")
 
     for port in PORTS:
-        tx_clock = clock_of(report, "clk_tx")
-        launch = [latency(entry, tx_clock, "launch flop") for entry in report["launch"] if entry["port"] == port]
-        launch_skew = spread(launch) * 1000
-        row(f"port {port} launch skew", f"{launch_skew:.0f} ps", f"<= {LANE_FLOP_SKEW * 1000:.0f} ps",
-            launch_skew <= LANE_FLOP_SKEW * 1000)
+        for mode, report, tx_name, rx_name in (("func", func, "clk_tx", f"rxc_{port}"),
+                                               ("shift", shift, "scan_clk", "scan_clk")):
+            tx_clock = clock_of(report, tx_name)
+            launch = [latency(entry, tx_clock, "launch flop") for entry in report["launch"] if entry["port"] == port]
+            launch_skew = spread(launch) * 1000
+            row(mode, f"port {port} launch skew", f"{launch_skew:.0f} ps", f"<= {LANE_FLOP_SKEW * 1000:.0f} ps",
+                launch_skew <= LANE_FLOP_SKEW * 1000)
 
-        rx_clock = clock_of(report, f"rxc_{port}")
-        capture = [latency(entry, rx_clock, "capture flop") for entry in report["capture"] if entry["port"] == port]
-        capture_skew = spread(capture) * 1000
-        row(f"port {port} capture skew", f"{capture_skew:.0f} ps", f"<= {LANE_FLOP_SKEW * 1000:.0f} ps",
-            capture_skew <= LANE_FLOP_SKEW * 1000)
+            rx_clock = clock_of(report, rx_name)
+            capture = [latency(entry, rx_clock, "capture flop") for entry in report["capture"]
+                       if entry["port"] == port]
+            capture_skew = spread(capture) * 1000
+            row(mode, f"port {port} capture skew", f"{capture_skew:.0f} ps", f"<= {LANE_FLOP_SKEW * 1000:.0f} ps",
+                capture_skew <= LANE_FLOP_SKEW * 1000)
 
         # Duty cycle from the TXC edges at the port, each edge at its late or early arrival against the other,
         # without credit for the common clock path.
+        tx_clock = clock_of(func, "clk_tx")
         if abs(tx_clock["fall"] - tx_clock["period"] / 2) > 1e-3:
             raise ReportError("clk_tx is not a 50% clock in the constraints")
-        txc = report["txc"][port]
+        txc = func["txc"][port]
         if txc["clocks"] != f"txc_{port}":
             raise ReportError(f"txc_{port} carries '{txc['clocks']}'")
         late_rise, late_fall, early_rise, early_fall = txc["arrivals"]
         period = tx_clock["period"]
         duty_low = (early_fall - late_rise) / period * 100
         duty_high = (late_fall - early_rise) / period * 100
-        row(f"port {port} TXC duty", f"{duty_low:.1f} to {duty_high:.1f} %",
+        row("func", f"port {port} TXC duty", f"{duty_low:.1f} to {duty_high:.1f} %",
             f"{DUTY_RANGE[0]:.0f} to {DUTY_RANGE[1]:.0f} %",
             DUTY_RANGE[0] <= duty_low and duty_high <= DUTY_RANGE[1])
 
@@ -219,8 +278,8 @@ def judge_utilization(report, rows, failures):
         failures.append(f"{area['unplaced']:.0f} cells unplaced")
     percent = (area["cells"] + area["macros"]) / area["core"] * 100
     passed = abs(percent - UTILIZATION) <= UTILIZATION_TOLERANCE
-    rows.append(("layout", "utilization", f"{percent:.1f} %", f"{UTILIZATION:.0f} +- {UTILIZATION_TOLERANCE:.0f} %",
-                 "pass" if passed else "FAIL"))
+    rows.append(("layout", "", "utilization", f"{percent:.1f} %",
+                 f"{UTILIZATION:.0f} +- {UTILIZATION_TOLERANCE:.0f} %", "pass" if passed else "FAIL"))
     if not passed:
         failures.append("utilization")
 
@@ -234,7 +293,12 @@ def lane_tables(report, failures):
               f"{', '.join(parasitics['pins'][:4])} among them")
         failures.append(f"parasitics at {corner}")
     tx_rows = []
+    # The timer gives the common-path credit signed as it moves the capture edge, later for setup and earlier for
+    # hold, so it is added on both sides. A credit of the other sign would count it twice and fails here.
     for entry in report["tx_path"]:
+        if (entry["delay"] == "max" and entry["crpr"] < 0) or (entry["delay"] == "min" and entry["crpr"] > 0):
+            raise ReportError(f"{corner}: {entry['lane']} has a {'setup' if entry['delay'] == 'max' else 'hold'} "
+                              f"credit of {entry['crpr'] * 1000:+.0f} ps, against the sign the skew assumes")
         skew = (entry["arrival"] - (entry["clock_arrival"] + entry["crpr"])) * 1000
         entry["skew"] = skew
     for port in PORTS:
@@ -253,6 +317,7 @@ def lane_tables(report, failures):
                 passed = TX_WINDOW[0] * 1000 <= early["skew"] and late["skew"] <= TX_WINDOW[1] * 1000
                 tx_rows.append((corner, lane, "rise" if edge == "^" else "fall", f"{early['skew']:+.0f}",
                                 f"{late['skew']:+.0f}", f"{late['slack'] * 1000:+.0f}", f"{early['slack'] * 1000:+.0f}",
+                                f"{late['crpr'] * 1000:+.0f} / {early['crpr'] * 1000:+.0f}",
                                 "pass" if passed else "FAIL"))
                 if not passed:
                     failures.append(f"{lane} {'rise' if edge == '^' else 'fall'} at {corner}")
@@ -293,17 +358,20 @@ def main():
     failures = []
     try:
         reports = [parse(path) for path in arguments.reports]
-        corners = sorted(report["corner"] for report in reports)
-        if corners != ["fast", "slow"]:
-            raise ReportError(f"reports of the slow and the fast corner are needed, got {', '.join(corners)}")
+        found = sorted(f"{report['corner']} {report['mode']}" for report in reports)
+        modes = MODES if arguments.what == "targets" else ("func",)
+        needed = sorted(f"{corner} {mode}" for corner in ("slow", "fast") for mode in modes)
+        if found != needed:
+            raise ReportError(f"reports of {', '.join(needed)} are needed, got {', '.join(found)}")
+        by_case = {(report["corner"], report["mode"]): report for report in reports}
 
         if arguments.what == "targets":
             rows = []
             notes = []
-            for report in reports:
-                judge_targets(report, rows, failures, notes)
-            judge_utilization(reports[0], rows, failures)
-            print_table(("corner", "target", "figure", "limit", "result"), rows)
+            for corner in ("slow", "fast"):
+                judge_targets(by_case[(corner, "func")], by_case[(corner, "shift")], rows, failures, notes)
+            judge_utilization(by_case[("slow", "func")], rows, failures)
+            print_table(("corner", "mode", "target", "figure", "limit", "result"), rows)
             for note in notes:
                 print(note)
         else:
@@ -313,7 +381,7 @@ def main():
                 tx_rows += tx
                 rx_rows += rx
             tx_header = ("corner", "lane", "TXC edge", "early skew ps", "late skew ps", "setup slack ps",
-                         "hold slack ps", "result")
+                         "hold slack ps", "credit ps", "result")
             rx_header = ("corner", "lane", "RXC edge", "setup slack ps", "hold slack ps", "result")
             print(f"Transmit lanes, skew to TXC at the port, window {TX_WINDOW[0] * 1000:+.0f} to "
                   f"{TX_WINDOW[1] * 1000:+.0f} ps")
@@ -348,7 +416,9 @@ def write_rst(path, sources, tx_header, tx_rows, rx_header, rx_rows):
              f"Written by scripts/checks/report_targets.py from {' and '.join(sources)}.", "",
              "Transmit lanes", "--------------", "",
              f"Skew of each lane to TXC at the block port, in ps. The window is {TX_WINDOW[0] * 1000:+.0f} to "
-             f"{TX_WINDOW[1] * 1000:+.0f} ps, which is +-300 ps less the clock uncertainty.", ""]
+             f"{TX_WINDOW[1] * 1000:+.0f} ps, which is +-300 ps less the clock uncertainty. Skew and slack include "
+             "the timer's credit for the clock path that the lane flop shares with the TXC flop, given as it moves "
+             "the TXC edge at setup and at hold.", ""]
     lines += rst_table(tx_header, tx_rows)
     lines += ["", "Receive lanes", "-------------", "", "Slack at the capture flops, in ps.", ""]
     lines += rst_table(rx_header, rx_rows)

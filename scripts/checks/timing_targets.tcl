@@ -1,6 +1,7 @@
 # Clock and RGMII measurements of a routed layout, one corner a session
 
 set corner $::env(CHECK_CORNER)
+set mode $::env(CHECK_MODE)
 set database $::env(CHECK_DB)
 set spef $::env(CHECK_SPEF)
 set sdc $::env(CHECK_SDC)
@@ -22,6 +23,9 @@ switch $corner {
   default {
     error "unknown corner $corner"
   }
+}
+if {$mode ni {func shift}} {
+  error "unknown mode $mode"
 }
 read_liberty $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
 foreach master $sram_masters {
@@ -50,6 +54,7 @@ read_spef $spef
 
 set report [open $out_file w]
 puts $report "corner $corner"
+puts $report "mode $mode"
 puts $report "database $database"
 puts $report "spef $spef"
 
@@ -109,11 +114,54 @@ proc arrivals {pin} {
 }
 
 # Register and SRAM clock pins
-foreach clock {clk_core clk_bus} {
+# In shift every register is on scan_clk, so the report judge takes each pin's domain from the func report.
+proc sink_kind {pin} {
+  set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
+  if {[[$inst getMaster] isBlock]} {
+    return macro
+  }
+  return register
+}
+
+if {$mode eq "func"} {
+  set sink_clocks {clk_core clk_bus}
+} else {
+  set sink_clocks {scan_clk}
+}
+foreach clock $sink_clocks {
   set sinks [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins]
   foreach pin $sinks {
-    puts $report "sink $clock [get_full_name $pin] [arrivals $pin]"
+    puts $report "sink $clock [sink_kind $pin] [get_full_name $pin] [arrivals $pin]"
   }
+}
+
+# Domain clock muxes
+# Each domain's mux is found behind the buffers and delay cells on its port. Its input of the mode and its output
+# show where the clock path spends its delay ahead of the tree.
+proc clock_mux_of {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match sg13g2_mux2_* $master]} {
+        return [$iterm getInst]
+      }
+      if {[regexp {^sg13g2_(buf|dlygate)} $master] && [$iterm isInputSignal]} {
+        set next [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+    set net $next
+  }
+  error "no clock mux behind port $port"
+}
+
+set mux_input [expr {$mode eq "func" ? "A0" : "A1"}]
+foreach domain {clk_core clk_bus clk_tx rxc_a rxc_b} {
+  set mux [[clock_mux_of $domain] getName]
+  set port [expr {$mode eq "func" ? $domain : "scan_clk"}]
+  puts $report "mux $domain $port [arrivals [sta::get_port_pin [get_ports $port]]]\
+ $mux/$mux_input [arrivals [get_pins $mux/$mux_input]] $mux/X [arrivals [get_pins $mux/X]]"
 }
 
 # RGMII lanes
@@ -124,16 +172,29 @@ foreach port_name {a b} {
   set rx_lanes [concat [lsort [lmap port [get_ports rxd_${port_name}[*]] {get_full_name $port}]] rx_ctl_$port_name]
   set txc [sta::get_port_pin [get_ports txc_$port_name]]
 
-  puts $report "txc $port_name txc_$port_name [arrivals $txc]"
   foreach lane [concat $tx_lanes txc_$port_name] {
     foreach pin [get_fanin -to [get_ports $lane] -flat -startpoints_only] {
       puts $report "launch $port_name $lane [get_full_name $pin] [arrivals $pin]"
     }
   }
+  foreach lane $rx_lanes {
+    foreach pin [get_fanout -from [get_ports $lane] -flat -endpoints_only] {
+      set flop [get_cells -of_objects $pin]
+      set clock_pin [get_pins -of_objects $flop -filter "is_clock == 1"]
+      puts $report "capture $port_name $lane [get_full_name $clock_pin] [arrivals $clock_pin]"
+    }
+  }
+
+  # TXC and the lane paths exist only in func, where TXC is a generated clock.
+  if {$mode ne "func"} {
+    continue
+  }
+  puts $report "txc $port_name txc_$port_name [arrivals $txc]"
 
   # The skew of a lane is taken against TXC with the timer's credit for their common clock path, which only some
-  # timers give per path. Without it the lane is written as unsupported and fails.
-  set crpr_known [llength [info commands sta::PathEnd_check_crpr]]
+  # timers give per path, and only while the credit is switched on. Without it the lane is written as unsupported
+  # and fails. The credit comes signed as it moves the capture edge: positive for setup, negative for hold.
+  set crpr_known [expr {[llength [info commands sta::PathEnd_check_crpr]] && [sta::crpr_enabled]}]
   foreach lane $tx_lanes {
     foreach pin [get_fanin -to [get_ports $lane] -flat -startpoints_only] {
       foreach delay {max min} {
@@ -158,9 +219,6 @@ foreach port_name {a b} {
 
   foreach lane $rx_lanes {
     foreach pin [get_fanout -from [get_ports $lane] -flat -endpoints_only] {
-      set flop [get_cells -of_objects $pin]
-      set clock_pin [get_pins -of_objects $flop -filter "is_clock == 1"]
-      puts $report "capture $port_name $lane [get_full_name $clock_pin] [arrivals $clock_pin]"
       foreach delay {max min} {
         set path_end [lindex [find_timing_paths -from [get_ports $lane] -to $pin -path_delay $delay \
           -group_path_count 1] 0]
