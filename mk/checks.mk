@@ -13,6 +13,7 @@ CHECK_SPEF_SLOW ?= $(PNR_DIR)/6_eco.slow.spef
 CHECK_SPEF_FAST ?= $(PNR_DIR)/6_eco.fast.spef
 CHECK_SDC ?= constraints/func.sdc
 CHECK_SDC_SHIFT ?= constraints/shift.sdc
+CHECK_SDC_CAPTURE ?= constraints/capture.sdc
 
 # Scan shift of the final netlist
 CHECK_NETLIST ?= $(PNR_DIR)/6_eco.v
@@ -34,7 +35,8 @@ CHECK_KIT_MODELS := \
 
 CHECK_CASES := tests/cases/checks
 
-.PHONY: check-targets check-lanes check-scan check-xprop check-selftest check-timing-reports check-simulator
+.PHONY: check-targets check-lanes check-capture check-scan check-xprop check-selftest check-timing-reports \
+  check-simulator
 
 # A missing input fails with a FAIL line of its own rather than a make error.
 define require
@@ -71,6 +73,22 @@ check-targets: check-timing-reports
 check-lanes: check-timing-reports
 	$(PYTHON) scripts/checks/report_targets.py lanes $(CHECK_DIR)/targets_slow.txt $(CHECK_DIR)/targets_fast.txt \
 	  --table $(CHECK_DIR)/rgmii_lanes.rst
+
+# Setup and hold in scan capture, one session a corner
+check-capture:
+	$(call require,$(CHECK_DB) $(CHECK_SPEF_SLOW) $(CHECK_SPEF_FAST) $(CHECK_SDC_CAPTURE))
+	@mkdir -p $(CHECK_DIR)
+	@for corner in slow fast; do \
+	  if [ $$corner = slow ]; then spef=$(CHECK_SPEF_SLOW); else spef=$(CHECK_SPEF_FAST); fi; \
+	  rm -f $(CHECK_DIR)/capture_$$corner.txt; \
+	  CHECK_CORNER=$$corner CHECK_DB=$(CHECK_DB) CHECK_SPEF=$$spef CHECK_SDC=$(CHECK_SDC_CAPTURE) \
+	  CHECK_OUT=$(CHECK_DIR)/capture_$$corner.txt \
+	  timeout $(CHECK_TIMEOUT) taskset -c $(CHECK_CPUS) $(TIMER) scripts/checks/capture_timing.tcl \
+	    > $(CHECK_DIR)/capture_$$corner.log 2>&1 \
+	    || { tail -n 5 $(CHECK_DIR)/capture_$$corner.log; \
+	         echo "FAIL the timer stopped at the $$corner corner in capture ($(CHECK_DIR)/capture_$$corner.log)"; exit 1; }; \
+	done
+	$(PYTHON) scripts/checks/report_targets.py capture $(CHECK_DIR)/capture_slow.txt $(CHECK_DIR)/capture_fast.txt
 
 # Scan shift with a flush pattern through every chain
 # $(call scan_flush,NETLIST,CHAINS,FOLDER)
@@ -136,6 +154,8 @@ check-selftest: check-simulator
 	  $(CHECK_CASES)/targets_bad_slow.txt $(CHECK_CASES)/targets_bad_fast.txt,txd_a[1] fall at slow)
 	$(call expect_failure,hold credit with the setup sign,$(PYTHON) scripts/checks/report_targets.py lanes \
 	  $(CHECK_CASES)/targets_credit_slow.txt $(CHECK_CASES)/targets_bad_fast.txt,slow: txd_a[0] has a hold credit)
+	$(call expect_failure,capture hold miss,$(PYTHON) scripts/checks/report_targets.py capture \
+	  $(CHECK_CASES)/capture_slow.txt $(CHECK_CASES)/capture_bad_fast.txt,hold at fast)
 	$(call expect_failure,cut timing report,$(PYTHON) scripts/checks/report_targets.py targets \
 	  $(CHECK_CASES)/targets_cut.txt $(CHECK_CASES)/targets_bad_fast.txt,$(CHECK_CASES)/targets_cut.txt has no)
 	$(call expect_failure,chain behind a closed clock gate,$(MAKE) --no-print-directory -s check-selftest-scan,chain 5)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Judge the clock, RGMII and utilization targets from the reports of timing_targets.tcl."""
+"""Judge the clock, RGMII and utilization targets from the reports of timing_targets.tcl, and the scan capture
+timing from those of capture_timing.tcl."""
 
 import argparse
 import sys
@@ -18,6 +19,7 @@ TX_WINDOW = (-0.3 + 0.05, 0.3 - 0.15)
 
 PORTS = ("a", "b")
 MODES = ("func", "shift")
+CAPTURE_MODE = "capture"
 DOMAINS = ("clk_core", "clk_bus", "clk_tx", "rxc_a", "rxc_b")
 TX_LANES = 5
 RX_LANES = 5
@@ -44,10 +46,10 @@ def parse(path):
         raise ReportError(f"{path} is empty")
 
     report = {"clocks": {}, "sinks": {}, "muxes": {}, "txc": {}, "launch": [], "capture": [], "tx_path": [],
-              "rx_path": []}
+              "rx_path": [], "slack": {}}
     fields_of = {"corner": 2, "mode": 2, "database": 2, "spef": 2, "clock": 5, "sink": 9, "mux": 20, "txc": 8,
                  "launch": 9, "capture": 9, "tx_path": 12, "rx_path": 8, "utilization": 6, "parasitics": 3,
-                 "unannotated": 2, "end": 1}
+                 "unannotated": 2, "slack": 6, "end": 1}
     for line_number, line in enumerate(lines, 1):
         words = line.split()
         if not words:
@@ -59,6 +61,8 @@ def parse(path):
             raise ReportError(f"{path} line {line_number}: text after the end line")
         if kind in ("tx_path", "rx_path") and len(words) == 6 and words[5] == "none":
             raise ReportError(f"{path} line {line_number}: no timed path between {words[2]} and {words[3]}")
+        if kind == "slack" and len(words) == 3 and words[2] == "none":
+            raise ReportError(f"{path} line {line_number}: the timer found no {words[1]} path")
         if kind == "tx_path" and len(words) == 6 and words[5] == "unsupported":
             raise ReportError(f"{path} line {line_number}: the timer gives no common clock path credit for "
                               f"{words[2]}")
@@ -98,6 +102,9 @@ def parse(path):
         elif kind == "rx_path":
             report["rx_path"].append({"port": words[1], "lane": words[2], "pin": words[3], "delay": words[4],
                                       "clock": words[5], "edge": words[6], "slack": number(words[7], line_number)})
+        elif kind == "slack":
+            report["slack"][words[1]] = {"slack": number(words[2], line_number),
+                                         "failing": number(words[3], line_number), "from": words[4], "to": words[5]}
         elif kind == "utilization":
             cells, macros, spacers, core, unplaced = values(1)
             report["utilization"] = {"cells": cells, "macros": macros, "spacers": spacers, "core": core,
@@ -112,9 +119,18 @@ def parse(path):
         elif kind == "end":
             report["end"] = True
 
-    for key in ("corner", "mode", "parasitics", "utilization", "end"):
+    for key in ("corner", "mode", "parasitics", "end"):
         if key not in report:
             raise ReportError(f"{path} has no {key} line")
+    if report["mode"] == CAPTURE_MODE:
+        if "scan_clk" not in report["clocks"]:
+            raise ReportError(f"{path} has no clock scan_clk")
+        for check in ("setup", "hold"):
+            if check not in report["slack"]:
+                raise ReportError(f"{path} has no {check} slack line")
+        return report
+    if "utilization" not in report:
+        raise ReportError(f"{path} has no utilization line")
     if report["mode"] not in MODES:
         raise ReportError(f"{path}: unknown mode {report['mode']}")
     if report["mode"] == "func":
@@ -341,6 +357,23 @@ def lane_tables(report, failures):
     return tx_rows, rx_rows
 
 
+def judge_capture(report, rows, failures):
+    corner = report["corner"]
+    parasitics = report["parasitics"]
+    unannotated = parasitics["missing"] + parasitics["partial"]
+    rows.append((corner, "loaded drivers without parasitics", f"{unannotated:.0f}", "", "", "",
+                 "pass" if unannotated == 0 else "FAIL"))
+    if unannotated:
+        failures.append(f"parasitics at {corner}")
+    for check in ("setup", "hold"):
+        entry = report["slack"][check]
+        passed = entry["slack"] >= 0 and entry["failing"] == 0
+        rows.append((corner, f"{check} worst slack", f"{entry['slack']:+.3f} ns", f"{entry['failing']:.0f}",
+                     entry["from"], entry["to"], "pass" if passed else "FAIL"))
+        if not passed:
+            failures.append(f"{check} at {corner}")
+
+
 def print_table(header, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
     for cells in [header] + rows:
@@ -350,7 +383,7 @@ def print_table(header, rows):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("what", choices=("targets", "lanes"))
+    parser.add_argument("what", choices=("targets", "lanes", "capture"))
     parser.add_argument("reports", nargs="+", help="one report of timing_targets.tcl for each corner")
     parser.add_argument("--table", help="write the lane tables here as reStructuredText")
     arguments = parser.parse_args()
@@ -359,7 +392,7 @@ def main():
     try:
         reports = [parse(path) for path in arguments.reports]
         found = sorted(f"{report['corner']} {report['mode']}" for report in reports)
-        modes = MODES if arguments.what == "targets" else ("func",)
+        modes = {"targets": MODES, "lanes": ("func",), "capture": (CAPTURE_MODE,)}[arguments.what]
         needed = sorted(f"{corner} {mode}" for corner in ("slow", "fast") for mode in modes)
         if found != needed:
             raise ReportError(f"reports of {', '.join(needed)} are needed, got {', '.join(found)}")
@@ -374,6 +407,12 @@ def main():
             print_table(("corner", "mode", "target", "figure", "limit", "result"), rows)
             for note in notes:
                 print(note)
+        elif arguments.what == "capture":
+            rows = []
+            for corner in ("slow", "fast"):
+                judge_capture(by_case[(corner, CAPTURE_MODE)], rows, failures)
+            print(f"Scan capture at {by_case[('slow', CAPTURE_MODE)]['clocks']['scan_clk']['period']:.1f} ns")
+            print_table(("corner", "check", "figure", "failing endpoints", "from", "to", "result"), rows)
         else:
             tx_rows, rx_rows = [], []
             for report in reports:
