@@ -57,6 +57,8 @@ Records
 * 14_final.rst
 * 15_timing_driven.rst
 * 16_timing_fixes.rst
+* checks_shift_capture.rst (our own checks in shift and capture on run 16's layout)
+* rgmii_lanes_d8d6a76_credit.rst
 * sizing.rst
 
 Whole sign-off runs

@@ -21,7 +21,9 @@ caught where 85% is needed) and the run record, which is written only from a run
 
 Placed timing meets its target: with timing-driven placement and the RTL's register stages, the placed WNS at the
 slow corner in func mode is -0.208 ns against the -0.43 ns bound (it was -6.747 ns at the freeze RTL with the
-earlier placement). Our own checks pass every clock, lane, utilization and scan target on that layout. Open items,
+earlier placement). Our own checks pass every clock, lane, utilization and scan target on that layout in func mode. In shift
+mode the clk_core insertion delay (3.551 ns at the slow corner) and the port flop skews (up to 334 ps) miss their
+targets ([runs/checks_shift_capture.rst](runs/checks_shift_capture.rst)), and scan capture timing passes. Open items,
 each with its reason, are in [signoff/pending](signoff/pending): the mutant draw, the run record, the bench's
 list of rules it does not exercise and of new checks not yet seen to fail, and two gate control faults found outside the bench (a stale list read after a wrap, and a scan
 that never restarts when the gate is disabled between placing a change and its swap).
@@ -38,10 +40,11 @@ merge and the stream filter, which the mutant check's netlist front end misread.
 | RGMII transmit lanes within ±0.3 ns of TXC at both corners | all 80 lane-edge rows pass, skew -211 to +138 ps at slow (window -250 to +150 ps) | layout run 16, our lane check; [runs/rgmii_lanes_d8d6a76.rst](runs/rgmii_lanes_d8d6a76.rst) |
 | RGMII receive lanes captured with positive setup and hold at both corners | at least +220 ps setup and +685 ps hold | layout run 16, our lane check; sign-off 03, slack |
 | TXC duty cycle 45 to 55% | 49.4 to 50.9% slow, 49.7 to 50.4% fast | layout run 16, our target check |
-| Skew among each port's launch or capture flops ≤ 150 ps | 85 ps launch, 84 ps capture at slow | layout run 16, our target check |
-| clk_core skew ≤ 0.6 ns (SRAM clock pins included) | 0.584 ns slow, 0.233 ns fast | layout run 16, our target check |
-| clk_core insertion delay ≤ 2.7 ns | 2.550 ns slow, 1.013 ns fast | layout run 16, our target check |
-| clk_bus balanced to clk_core within 0.2 ns (plan) | 0.010 ns outside the clk_core range at slow, 0.037 ns at fast | layout run 16, our target check |
+| Skew among each port's launch or capture flops ≤ 150 ps | func: 85 ps launch, 84 ps capture at slow; shift: 311 ps launch, 334 ps capture at slow (fails), 139 ps at fast | layout run 16, our target check |
+| clk_core skew ≤ 0.6 ns (SRAM clock pins included) | 0.584 ns slow, 0.233 ns fast, the same in both modes | layout run 16, our target check |
+| clk_core insertion delay ≤ 2.7 ns | func: 2.550 ns slow, 1.013 ns fast; shift (from scan_clk): 3.551 ns slow (fails), 1.349 ns fast | layout run 16, our target check |
+| clk_bus balanced to clk_core within 0.2 ns (plan) | 0.010 ns outside the clk_core register range at slow, 0.037 ns at fast | layout run 16, our target check |
+| Scan capture timing (test_mode 1, scan_en 0, 40 ns) | worst setup +1.482 ns (slow), worst hold +0.101 ns (fast), both met | layout run 16, our capture check |
 | SRAM read and input hold (review finding R19) | read at least +0.805 ns slow, input hold at least +0.148 ns fast | layout run 16, SRAM slack report |
 | Clocks: built trees, slew, registers at ports near their mean (sign-off clocks) | pass | sign-off 03, clocks and electrical |
 | Utilization 56% | 56.9% routed (54.2% placed) | layout run 16, our target and floorplan checks |
@@ -84,6 +87,6 @@ verdict SIGNOFF PASS counts as signed off. The IHP SG13G2 PDK is read from `$PDK
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `eco` | the flow, one stage at a time, each saved as a database under `build/pnr/` |
 | `make views` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode |
 | `make signoff` | the whole flow from a clean checkout to the ECO round's GDS, then `signoff run` and our own checks |
-| `make check-targets check-lanes check-scan check-xprop` | our own checks of what sign-off does not measure: clock skew and insertion, port flop skew, TXC duty cycle, per-lane RGMII tables, utilization, the scan flush and the four-state reset run |
+| `make check-targets check-lanes check-capture check-scan check-xprop` | our own checks of what sign-off does not measure: clock skew and insertion and port flop skew in func and shift, TXC duty cycle, per-lane RGMII tables, utilization, scan capture timing, the scan flush and the four-state reset run |
 
 `build/` holds every result and is never committed. Each stage reruns when the content of its inputs changes.
