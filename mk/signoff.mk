@@ -12,4 +12,4 @@ signoff: eco
 	exit $$status
 
 # Our own checks of the targets that the sign-off command does not measure
-signoff-own: check-targets check-lanes check-scan check-xprop
+signoff-own: check-targets check-lanes check-capture check-scan check-xprop

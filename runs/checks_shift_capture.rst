@@ -107,7 +107,10 @@ The timer gives every transmit lane path its credit for the clock path shared
 with TXC (147 to 153 ps at slow, 69 ps at fast), signed as it moves the TXC
 edge, and the skews already counted it on both sides. The lanes are therefore
 judged with the credit, and the judge's sign needed no change. The judge now
-fails a hold credit of the setup sign, which would count the credit twice. The
+fails a hold credit of the setup sign, which would count the credit twice, and
+the timer script writes every lane as unsupported when the credit is switched
+off: a session with ``sta::set_crpr_enabled 0`` ahead of the script wrote all 40
+slow-corner lane paths so, and the lane check failed on the first of them. The
 per-lane table with the credit and one lane's path report are in
 rgmii_lanes_d8d6a76_credit.rst.
 

@@ -102,7 +102,8 @@ foreach port_name {a b} {
   # The skew of a lane is taken against TXC with the timer's credit for their common clock path, which only some
   # timers give per path, and only while the credit is switched on. Without it the lane is written as unsupported
   # and fails. The credit comes signed as it moves the capture edge: positive for setup, negative for hold.
-  set crpr_known [expr {[llength [info commands sta::PathEnd_check_crpr]] && [sta::crpr_enabled]}]
+  set crpr_known [expr {[llength [info commands sta::PathEnd_check_crpr]] \
+    && [llength [info commands sta::crpr_enabled]] && [sta::crpr_enabled]}]
   foreach lane $tx_lanes {
     foreach pin [get_fanin -to [get_ports $lane] -flat -startpoints_only] {
       foreach delay {max min} {
