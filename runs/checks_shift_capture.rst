@@ -189,5 +189,13 @@ build/signoff/shift``. ``signoff validate`` accepts its keys. The workload has t
 be a bench run that holds test_mode and scan_en at 1, toggles scan_clk at
 40 ns (sign-off runs the clock with the most registers at the mode's period,
 within 1%) and shifts patterns through the chains for the window, and it must
-print the two FIGURE lines named above (or the window is given in ns). The
-current workload run never toggles scan_clk, so it cannot serve.
+print the two FIGURE lines named above (or the window is given in ns).
+
+The current workload run cannot serve, and sign-off does not stop it. A run of
+the power check with mode = "shift" and the func workload (test=workload), on
+this layout, passed in 613 s with 92.382 mW and the note "no period was compared
+at scan_clk: these clocks stand still in the workload or start inside the
+block". That figure is the func workload's activity timed under the shift
+constraints, not shift power. With the scan_clock run the same note must be
+absent, which shows that scan_clk ran at its period in the window. IR drop was
+not run in shift.
