@@ -48,8 +48,11 @@ of it. The scan_clk pin is on the south edge (x 1,809 um) and the clk_core mux
 (1,501, 2,000) um. The only cell between them is a repair buffer
 (rebuffer5522, sg13g2_buf_1) at y 1,535 um: the edge reaches its input after
 0.344 ns over about 1.8 mm of wire, leaves it 0.533 ns later and drives 0.47 mm
-on to the mux. The slow edge also makes the mux 0.149 ns slower from its scan
-input than from its functional one. To meet 2.7 ns the scan_clk edge must leave
+on to the mux. The buffer is already in the placed netlist (2_place.v): in func
+scan_clk is an input like any other, so the placement stage's repair buffered
+its long net as data, and no later stage builds it as a clock. The slow edge
+also makes the mux 0.149 ns slower from its scan input than from its
+functional one. To meet 2.7 ns the scan_clk edge must leave
 the mux within 0.48 ns at the slow corner (1.330 ns now, 0.331 ns in func).
 Note that balancing this branch against the clk_core trunk cannot lower the
 insertion delay, which counts from the scan_clk pin. What can is a faster
