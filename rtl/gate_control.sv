@@ -324,11 +324,11 @@ module gate_control
   logic        scan_active;
   logic        scan_new;
   logic        scan_half;
-  logic        scan_gen;
   logic [6:0]  scan_start;
   logic [6:0]  issue_index;
   logic        scan_restart;
   logic        lap_restart;
+  logic        clip_wrap;
   logic        window_lap;
   logic        restart_at_switch;
   logic        scan_target_new;
@@ -383,21 +383,22 @@ module gate_control
     end
   end
 
-  // Read tags, aligned with rd_valid three cycles later. The scan's generation flips at every restart and at every
-  // wrap of the issue index inside the list, so words read before either are dropped on return.
+  // Read tags, aligned with rd_valid three cycles later. A restart, a lap or a wrap of the issue index inside the
+  // list clears the scan tags, so every read issued before it, in that cycle included, is dropped on return. A
+  // generation bit would not do, because two such jumps within the read latency bring it back to its old value.
   logic [2:0] tag_scan;
   logic [2:0] tag_host;
-  logic [2:0] tag_gen;
+  logic       scan_jump;
+
+  assign scan_jump = scan_restart || lap_restart || clip_wrap;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_scan <= '0;
       tag_host <= '0;
-      tag_gen <= '0;
     end else begin
-      tag_scan <= {tag_scan[1:0], scan_issue};
+      tag_scan <= scan_jump ? 3'b000 : {tag_scan[1:0], scan_issue};
       tag_host <= {tag_host[1:0], host_slot && !list_write};
-      tag_gen <= {tag_gen[1:0], scan_gen};
     end
   end
 
@@ -454,15 +455,12 @@ module gate_control
   end
 
   // issue side
-  logic clip_wrap;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_active <= 1'b0;
       window_lap <= 1'b0;
       scan_new <= 1'b0;
       scan_half <= 1'b0;
-      scan_gen <= 1'b0;
       scan_start <= '0;
       issue_index <= '0;
     end else if (!gate_enable) begin
@@ -475,7 +473,6 @@ module gate_control
       window_lap <= 1'b0;
       scan_new <= scan_target_new;
       scan_half <= scan_target_new ? !oper_half : (swap ? !oper_half : oper_half);
-      scan_gen <= !scan_gen;
       scan_start <= start;
       issue_index <= start;
     end else if (lap_restart) begin
@@ -483,7 +480,6 @@ module gate_control
       window_lap <= 1'b1;
       scan_new <= 1'b0;
       scan_half <= oper_half;
-      scan_gen <= !scan_gen;
       scan_start <= '0;
       issue_index <= '0;
     end else begin
@@ -492,7 +488,6 @@ module gate_control
       end
       if (clip_wrap) begin
         issue_index <= 7'd0;
-        scan_gen <= !scan_gen;
       end else if (scan_issue) begin
         issue_index <= (issue_index == 7'(scan_length - 8'd1)) ? 7'd0 : issue_index + 7'd1;
       end
@@ -518,8 +513,7 @@ module gate_control
 
   assign word_gates = gate_list_rd_data[31:24];
   assign word_interval = gate_list_rd_data[23:0];
-  assign accept_word = scan_active && !lap_done && gate_list_rd_valid && tag_scan[2] && tag_gen[2] == scan_gen
-                       && !scan_restart;
+  assign accept_word = scan_active && !lap_done && gate_list_rd_valid && tag_scan[2] && !scan_restart;
   assign interval = (word_interval < MIN_INTERVAL) ? MIN_INTERVAL : word_interval;
   assign last_in_list = expect_index == 7'(scan_length - 8'd1);
   assign left_after = $signed({1'b0, remaining}) - $signed({10'b0, interval});
