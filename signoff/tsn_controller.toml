@@ -81,3 +81,31 @@ reason = "lockup latches where a scan chain passes from one clock domain to anot
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot"]
 reason = "registers are 32-bit aligned and the protection type is ignored, as the interface specification states"
+
+[[fault]]
+patch = "tests/cases/faults/gate_window_bit6.patch"
+fails = "bench:test=gates"
+
+[[fault]]
+patch = "tests/cases/faults/gate_cycle_extension.patch"
+fails = "bench:test=gates"
+
+[[fault]]
+patch = "tests/cases/faults/gate_interval_msb.patch"
+fails = "bench:test=gates"
+
+[[fault]]
+patch = "tests/cases/faults/gate_far_step.patch"
+fails = "bench:test=gates"
+
+[[fault]]
+patch = "tests/cases/faults/gate_latency_stages.patch"
+fails = "bench:test=gates"
+
+[[fault]]
+patch = "tests/cases/faults/time_adjust_borrow.patch"
+fails = "bench:test=gates"
+
+[[fault]]
+patch = "tests/cases/faults/gate_scan_generation.patch"
+fails = "bench:test=gates"
