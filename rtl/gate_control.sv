@@ -466,6 +466,9 @@ module gate_control
     end else if (!gate_enable) begin
       scan_active <= 1'b0;
       window_lap <= 1'b0;
+      // A disable drops the pending change, so the scan no longer belongs to its list. Left set, scan_new would
+      // block the restart of the next first change.
+      scan_new <= 1'b0;
     end else if (scan_restart) begin
       logic [6:0] start;
       start = scan_target_new ? 7'd0 : successor_index;
