@@ -109,3 +109,7 @@ fails = "bench:test=gates"
 [[fault]]
 patch = "tests/cases/faults/gate_scan_generation.patch"
 fails = "bench:test=gates"
+
+[[fault]]
+patch = "tests/cases/faults/gate_enable_restart.patch"
+fails = "bench:test=schedules"
