@@ -7,6 +7,9 @@ SIM_DIR := $(BUILD)/sim
 SIM_BINARY := $(SIM_DIR)/bench
 SIM_JOBS ?= 4
 
+# The testbench's initial block becomes one coroutine of about 11 MB of C++, which takes over 15 minutes to
+# compile optimized and runs no faster for it, so files over 4 MB are compiled unoptimized.
+
 # Sources and runs come from design.json, so these targets and sign-off build the same bench.
 SIM_DESIGN = $(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); print(eval(sys.argv[1]))'
 SIM_RTL := $(shell $(SIM_DESIGN) '" ".join(d["files"])' 2>/dev/null)
@@ -50,7 +53,12 @@ $(SIM_BINARY): design.json $(SIM_RTL) $(SIM_BENCH) $(SIM_CELLS)
 	$(VERILATOR) $(SIM_FLAGS) --top-module $(SIM_TOP) -Mdir $(SIM_DIR)/obj -o ../bench \
 	  $(SIM_CELLS) $(SIM_MACRO_MODELS) $(SIM_RTL) $(SIM_BENCH) > $(SIM_DIR)/build.log 2>&1 \
 	  || { grep -A4 '%Error' $(SIM_DIR)/build.log | head -40; exit 1; }
-	$(MAKE) -s -C $(SIM_DIR)/obj -f V$(SIM_TOP).mk -j $(SIM_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(SIM_DIR)/build.log 2>&1 \
+	@{ echo 'include V$(SIM_TOP).mk'; \
+	   for file in $(SIM_DIR)/obj/*.cpp; do \
+	     if [ $$(stat -c %s $$file) -gt 4000000 ]; then object=$$(basename $$file .cpp).o; \
+	       echo "$$object: override OPT_FAST = -O0"; echo "$$object: override VK_PCH_I_FAST ="; fi; \
+	   done; } > $(SIM_DIR)/obj/bench.mk
+	$(MAKE) -s -C $(SIM_DIR)/obj -f bench.mk -j $(SIM_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(SIM_DIR)/build.log 2>&1 \
 	  || { tail -40 $(SIM_DIR)/build.log; exit 1; }
 
 # Every run of design.json. A run passes only when its last line, before the simulator's closing report, is
