@@ -41,8 +41,10 @@ In functional mode test_mode and scan_en are 0. In shift mode both are 1 and a
 clock mux at the root of each functional domain selects scan_clk, so all eight
 chains shift at 25 MHz on one clock. Capture for stuck-at patterns uses
 scan_clk with test_mode 1 and scan_en 0. The block is signed off in functional
-and shift modes only. Capture timing is not part of its sign-off, so the
-chip's test timing must confirm hold in capture.
+and shift modes. Capture is timed by our own capture-mode report (make
+check-capture, scan_clk at 40 ns, both corners), outside sign-off, and the
+chip's test timing should still confirm hold in capture at the chip's clock
+skews.
 
 The nine SRAM macros are not reachable by scan. Their BIST inputs are tied off
 inside the block and A_DLY and B_DLY are tied to 1. The gate lists and the
@@ -81,15 +83,18 @@ high and pull them low with the clocks running, as our testbench does.
 Pins
 ----
 
-The core outline is about 2,320 x 1,660 um. Pins are on two edges only:
+The die is 3,069 x 2,200 um. Pins are on two edges only:
 
-* North, between the two macro columns (x about 725 to 1,595 um): the host
-  streams, the AXI4-Lite port, irq, clk_core, rst_core_n, clk_bus and
-  rst_bus_n. The DMA is expected beside this edge (3.4 ns of the cycle on each
-  side of the host streams) and the AXI4-Lite bridge across the die (9.4 ns).
-* South, from x about 1,330 um: both RGMII ports in pad order with clk_tx
-  between them, then rst_rxa_n, rst_rxb_n and the test pins. The order is
-  given in the specification and must match the pad ring.
+* North, between the two macro columns (x about 739 to 2,330 um): the host
+  streams, the AXI4-Lite port, irq, clk_core, scan_clk, rst_core_n, clk_bus
+  and rst_bus_n. scan_clk sits beside clk_core, because both feed the core
+  clock mux there. The DMA is expected beside this edge (3.4 ns of the cycle on
+  each side of the host streams) and the AXI4-Lite bridge across the die (9.4
+  ns).
+* South, from x about 1,349 um: both RGMII ports in pad order with clk_tx
+  between them, then rst_rxa_n, rst_rxb_n and the other test pins (scan_en,
+  test_mode, scan_in, scan_out). The order is given in the specification and
+  must match the pad ring.
 
 East and west edges carry no pins.
 

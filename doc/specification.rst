@@ -594,15 +594,19 @@ filter. The gate lists sit in the south corners (x 10 to 427 and 2,642 to
 3,059), also flipped with pins facing north. Between gate list A and the stream
 table there are 83 um, enough for the two 40 um halos.
 
-Pins. The north edge between the two columns holds the 228 host,
-configuration, clock and reset pins from x 739 to 2,330 um at 7.0 um pitch. The
+Pins. The north edge between the two columns holds the 229 host,
+configuration, clock and reset pins from x 739 to 2,330 um at 7.0 um pitch,
+scan_clk among them beside clk_core. Both feed the core clock mux there, so in
+shift the core tree starts as early as in func. From the south edge, scan_clk
+reached that mux about 1 ns later at the slow corner and shift missed the
+insertion delay target. The
 south edge carries both ports in pad order from x 1,349 um, past the stream
 table's halo, with clk_tx between them, so both ports' I/O flops and the
 clk_tx pin are within about 100 um of each other, and the test pins follow
 east of them up to x 1,895 um. South pin order, west to east: txd_a[0],
 txd_a[1], tx_ctl_a, txc_a, txd_a[2], txd_a[3], rxd_a[0], rxd_a[1], rx_ctl_a,
 rxc_a, rxd_a[2], rxd_a[3], clk_tx, rst_tx_n, then port B in the same order,
-then rst_rxa_n, rst_rxb_n and the test pins. The port MACs reach their pins
+then rst_rxa_n, rst_rxb_n and the other test pins. The port MACs reach their pins
 through the byte FIFOs, whose core sides are timed at the core clock.
 
 Channels where macro pins face each other or the core edge are at least 80 um.

@@ -229,10 +229,12 @@ set scan_delays 0
 foreach clock $scan_balanced_clocks {
   set mux [clock_mux_of $clock]
   free_muxes $mux 1
+  set scan_net [get_nets -of_objects [lindex [mux_pins $mux A1] 0]]
+  unset_dont_touch $scan_net
   for {set count 0} {$count < $scan_delay_limit} {incr count} {
     estimate_parasitics -placement
     set gap [expr {[mean_arrival $core_clock_pins] - [mean_arrival [dict get $scan_domain_pins $clock]]}]
-    if {$gap <= $scan_clock_lead} {
+    if {$gap <= [dict get $scan_clock_lead $clock]} {
       break
     }
     insert_buffer -buffer_cell $scan_delay_cell -load_pins [mux_pins $mux A1] \
@@ -240,6 +242,9 @@ foreach clock $scan_balanced_clocks {
     incr scan_delays
   }
   free_muxes $mux 0
+  if {[string match scan_clk* [get_full_name $scan_net]]} {
+    set_dont_touch $scan_net
+  }
   puts [format "scan clock: %s %d delay cells, %.3f ns ahead of the core" $clock $count $gap]
 }
 set_mode func

@@ -277,6 +277,67 @@ global_placement -timing_driven -density $place_density
 # Scan chains by location
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# scan_clk enters beside clk_core and feeds the core and bus muxes there
+# straight from the pin, like clk_core. The transmit and receive muxes by the
+# south pins get a chain of strong buffers of their own. Left to port
+# buffering and repair, one small buffer drove all of it and put 0.6 ns on
+# the core's scan branch at the slow corner. The buffers that synthesis put
+# on scan_clk come out first.
+set scan_port_net [[$block findBTerm scan_clk] getNet]
+set merged 1
+while {$merged} {
+  set merged 0
+  foreach iterm [$scan_port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+      set buffered_net [[$inst findITerm X] getNet]
+      foreach load [$buffered_net getITerms] {
+        if {[$load getInst] ne $inst} {
+          $load disconnect
+          $load connect $scan_port_net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $buffered_net
+      set merged 1
+      break
+    }
+  }
+}
+set south_scan_pins {}
+set south_x 0.0
+set south_y 0.0
+foreach name $rgmii_clock_pins {
+  foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp $clock_mux_pattern [[$inst getMaster] getName]]} {
+      lappend south_scan_pins [get_pins [$inst getName]/A1]
+      set box [$inst getBBox]
+      set south_x [expr {$south_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set south_y [expr {max($south_y, [$box yMax] / double($dbu))}]
+    }
+  }
+}
+set south_x [expr {$south_x / [llength $south_scan_pins]}]
+set scan_pin_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set scan_pin_x [expr {([$scan_pin_box xMin] + [$scan_pin_box xMax]) / 2.0 / $dbu}]
+set scan_pin_y [expr {([$scan_pin_box yMin] + [$scan_pin_box yMax]) / 2.0 / $dbu}]
+set load $south_scan_pins
+set scan_chain_nets {}
+for {set stage 0} {$stage < $scan_clock_stages} {incr stage} {
+  set share [expr {double($stage) / ($scan_clock_stages - 1)}]
+  set x [expr {$south_x + ($scan_pin_x - $south_x) * $share}]
+  set y [expr {$south_y + ($scan_pin_y - $south_y) * $share}]
+  set buffer [insert_buffer -buffer_cell $scan_clock_buffer -load_pins $load -location [list $x $y] \
+    -buffer_name scan_clk_south -net_name scan_clk_south]
+  lappend hand_placed [$block findInst [get_full_name $buffer]]
+  if {$stage > 0} {
+    lappend scan_chain_nets [get_nets -of_objects $load]
+  }
+  set load [get_pins [get_full_name $buffer]/A]
+}
+lappend scan_chain_nets [get_nets -of_objects $load]
+
 # Sizing and buffering must leave the hand-placed cells and the transmit
 # lanes' nets as they are.
 foreach inst $hand_placed {
@@ -284,6 +345,9 @@ foreach inst $hand_placed {
 }
 foreach net $lane_nets {
   set_dont_touch [get_nets $net]
+}
+foreach net $scan_chain_nets {
+  set_dont_touch $net
 }
 
 # A buffer at every port that switches, so that no port meets logic directly.

@@ -69,8 +69,11 @@ set macro_roles {
   {stream_table  *u_stream_table*            RM_IHPSG13_1P_512x64_c2_bm_bist}
 }
 
-# North pins, west to east, spread between the macro columns
-set north_pins {s_axis_tx_* m_axis_rx_* clk_core rst_core_n clk_bus rst_bus_n s_axil_* irq}
+# North pins, west to east, spread between the macro columns. scan_clk sits
+# beside clk_core, so that both reach the core clock mux over the same short
+# distance and shift keeps the core's insertion delay. From the south edge it
+# came to the mux about 1 ns late at the slow corner.
+set north_pins {s_axis_tx_* m_axis_rx_* clk_core scan_clk rst_core_n clk_bus rst_bus_n s_axil_* irq}
 
 # South pins, west to east, as {slot width} {ports}. An RGMII slot is as wide
 # as a scan flop, so each lane's flops stack straight above its pin.
@@ -79,7 +82,7 @@ set south_pin_groups {
   {18.24 {txd_a[0] txd_a[1] tx_ctl_a txc_a txd_a[2] txd_a[3] rxd_a[0] rxd_a[1] rx_ctl_a rxc_a rxd_a[2] rxd_a[3]}}
   {9.6   {clk_tx rst_tx_n}}
   {18.24 {txd_b[0] txd_b[1] tx_ctl_b txc_b txd_b[2] txd_b[3] rxd_b[0] rxd_b[1] rx_ctl_b rxc_b rxd_b[2] rxd_b[3]}}
-  {4.8   {rst_rxa_n rst_rxb_n scan_clk scan_en test_mode scan_in[*] scan_out[*]}}
+  {4.8   {rst_rxa_n rst_rxb_n scan_en test_mode scan_in[*] scan_out[*]}}
 }
 
 # Scan
@@ -126,6 +129,10 @@ set rgmii_rx_lanes {a {rxd_a[*] rx_ctl_a} b {rxd_b[*] rx_ctl_b}}
 set rgmii_clock_pins {clk_tx rxc_a rxc_b}
 set scan_tap_cell sg13g2_buf_1
 
+# scan_clk to the transmit and receive clock muxes by the south pins
+set scan_clock_buffer sg13g2_buf_16
+set scan_clock_stages 4
+
 # Transmit lane flops. The stronger flop has a shorter clock-to-output delay,
 # so less of each lane's path lies outside the clock path it shares with TXC,
 # and its rising and falling outputs differ less. On one layout it widened the
@@ -159,13 +166,14 @@ set bus_delay_cell sg13g2_dlygate4sd1_1
 set bus_delay_limit 40
 set hold_margin 0.1
 
-# Scan clock balance in shift: the transmit, receive and bus domains end up
-# at most this far ahead of the core's mean clock arrival, in steps of one
-# delay cell of about 0.3 ns. clk_bus follows clk_core by its own delay
-# buffers, but in shift its mux took scan_clk 1.2 ns earlier than the core's
-# did.
+# Scan clock balance in shift: the receive and bus domains end up at most
+# this far ahead of the core's mean clock arrival, in steps of one delay cell
+# of about 0.3 ns. The transmit domain ends up behind it instead, because its
+# lanes drive the output ports, whose hold in shift counts from the core's
+# mean arrival. With scan_clk fed beside the core mux, the transmit domain
+# came out 0.25 ns too early for that hold at the slow corner.
 set scan_balanced_clocks {clk_tx rxc_a rxc_b clk_bus}
-set scan_clock_lead 0.6
+set scan_clock_lead {clk_tx -0.3 rxc_a 0.6 rxc_b 0.6 clk_bus 0.6}
 set scan_delay_cell sg13g2_dlygate4sd1_1
 set scan_delay_limit 12
 

@@ -30,8 +30,8 @@ SOUTH_ORDER = (
     + ["txd_b[0]", "txd_b[1]", "tx_ctl_b", "txc_b", "txd_b[2]", "txd_b[3]",
        "rxd_b[0]", "rxd_b[1]", "rx_ctl_b", "rxc_b", "rxd_b[2]", "rxd_b[3]"]
     + ["rst_rxa_n", "rst_rxb_n"])
-SOUTH_TEST = re.compile(r"^(scan_clk|scan_en|test_mode|scan_in\[\d+\]|scan_out\[\d+\])$")
-NORTH = re.compile(r"^(s_axis_tx_\w+|m_axis_rx_\w+|s_axil_\w+|irq|clk_core|clk_bus|rst_core_n|rst_bus_n)(\[\d+\])?$")
+SOUTH_TEST = re.compile(r"^(scan_en|test_mode|scan_in\[\d+\]|scan_out\[\d+\])$")
+NORTH = re.compile(r"^(s_axis_tx_\w+|m_axis_rx_\w+|s_axil_\w+|irq|clk_core|scan_clk|clk_bus|rst_core_n|rst_bus_n)(\[\d+\])?$")
 NORTH_COLUMN = {"rx", "tx_express", "tx_preempt"}
 SOUTH_MACROS = {"gate_list", "stream_table"}
 FILL = re.compile(r"^sg13g2_(fill|decap)_")
