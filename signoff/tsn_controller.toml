@@ -84,32 +84,32 @@ reason = "registers are 32-bit aligned and the protection type is ignored, as th
 
 [[fault]]
 patch = "tests/cases/faults/gate_window_bit6.patch"
-fails = "bench:test=gates"
+fails = "bench:run/test=gates"
 
 [[fault]]
 patch = "tests/cases/faults/gate_cycle_extension.patch"
-fails = "bench:test=gates"
+fails = "bench:run/test=gates"
 
 [[fault]]
 patch = "tests/cases/faults/gate_interval_msb.patch"
-fails = "bench:test=gates"
+fails = "bench:run/test=gates"
 
 [[fault]]
 patch = "tests/cases/faults/gate_far_step.patch"
-fails = "bench:test=gates"
+fails = "bench:run/test=gates"
 
 [[fault]]
 patch = "tests/cases/faults/gate_latency_stages.patch"
-fails = "bench:test=gates"
+fails = "bench:run/test=gates"
 
 [[fault]]
 patch = "tests/cases/faults/time_adjust_borrow.patch"
-fails = "bench:test=gates"
+fails = "bench:run/test=gates"
 
 [[fault]]
 patch = "tests/cases/faults/gate_scan_generation.patch"
-fails = "bench:test=gates"
+fails = "bench:run/test=gates"
 
 [[fault]]
 patch = "tests/cases/faults/gate_enable_restart.patch"
-fails = "bench:test=schedules"
+fails = "bench:run/test=schedules"
