@@ -167,7 +167,8 @@ foreach port $domain_clock_ports {
 
 # Clock trees, with the RGMII branches left as they are
 set_cts_config -skip_nets $branch_nets
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$::env(FLOW_CTS_OPTIONS)
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  {*}$::env(FLOW_CTS_OPTIONS)
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
@@ -224,6 +225,17 @@ set scan_domain_pins [dict create]
 foreach clock $scan_balanced_clocks {
   dict set scan_domain_pins $clock [all_registers -rise_clock $clock -clock_pins]
 }
+# Arrivals read here are the latest over all scenes, so the functional side of
+# every domain mux is cut in func while the shift arrivals are compared. With
+# scan_clk beside clk_core, the bus domain's func arrival (behind its own
+# delay cells) hid a shift arrival 1.6 ns ahead of the core's.
+set domain_muxes {}
+foreach port $domain_clock_ports {
+  lappend domain_muxes [get_cells [[clock_mux_of $port] getName]]
+}
+foreach mux $domain_muxes {
+  set_disable_timing -from A0 -to X $mux
+}
 set_mode shift
 set scan_delays 0
 foreach clock $scan_balanced_clocks {
@@ -248,6 +260,9 @@ foreach clock $scan_balanced_clocks {
   puts [format "scan clock: %s %d delay cells, %.3f ns ahead of the core" $clock $count $gap]
 }
 set_mode func
+foreach mux $domain_muxes {
+  unset_disable_timing -from A0 -to X $mux
+}
 detailed_placement
 
 # Repair in every scene. Setup repair may still even out the tree, so the

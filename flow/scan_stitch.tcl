@@ -258,6 +258,42 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     error "scan chain $chain is empty"
   }
 
+  # A synchronizer's first stage passes its scan data only to its own second
+  # stage, which takes it on the D side too, so the pair stands together.
+  # Followed by another flop or a lockup latch, the first stage would feed
+  # two cells.
+  for {set index 0} {$index < [llength $members] - 1} {incr index} {
+    set flop [lindex $members $index 1]
+    if {![is_first_stage $flop $roots]} {
+      continue
+    }
+    set second {}
+    foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {$inst ne $flop && [is_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
+        set second $inst
+      }
+    }
+    if {$second eq {}} {
+      continue
+    }
+    set position -1
+    for {set other 0} {$other < [llength $members]} {incr other} {
+      if {[lindex $members $other 1] eq $second} {
+        set position $other
+      }
+    }
+    if {$position < 0 || $position == $index + 1} {
+      continue
+    }
+    set entry [lindex $members $position]
+    set members [lreplace $members $position $position]
+    if {$position < $index} {
+      incr index -1
+    }
+    set members [linsert $members [expr {$index + 1}] $entry]
+  }
+
   # A chain must not end on a synchronizer's first stage.
   set last [expr {[llength $members] - 1}]
   while {$last > 0 && [is_first_stage [lindex $members $last 1] $roots]} {

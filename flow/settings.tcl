@@ -153,6 +153,11 @@ set rgmii_txc_drive_cell sg13g2_inv_1
 # Clock tree stage
 set domain_clock_ports {clk_core clk_bus clk_tx rxc_a rxc_b}
 set cts_max_skew 0.3
+# Strong cells only in the tree. With the smaller buffers picked freely, a
+# buf_4 and a buf_8 on 500 um runs near the root took 0.57 ns of the 2.67 ns
+# insertion delay at the slow corner.
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set sram_clock_pins {A_CLK B_CLK}
 set sram_clock_advance {0.2 0.4}
