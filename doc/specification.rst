@@ -493,13 +493,16 @@ max_frames    maximum-size frames at line rate, no ingress drop while the host o
 gates         gate schedules, fit check behind another frame's tail, head discard, config change, entry minimum
 shapers       credit-based shapers with gates closed and open
 qci           stream table writes and reads, simultaneous lookups, verdict latency assertion, runt bursts, meters
+              with the rates at 0 and at a rate, a burst size written while frames are metered, PCP_MAP
+              remapping and the default PCP
 timestamps    TX and RX stamps in both contexts, seconds rollover in the wrap cycle, out-of-order classes
 resets        each reset alone and together, at the minimum length, in mid-traffic and in each cycle of a
               crossing transfer, and an access in the first cycle after each reset
-errors        tkeep holes, runts, oversize, CRC and mCRC errors, lost fragments, buffer full
+errors        tkeep holes, runts, oversize, CRC and mCRC errors, lost fragments, buffer full, rx_enable 0,
+              receive at line rate with RXC at -100 ppm, pad bytes of short transmit frames
 preempt       verify, hold and release at gate close, class changes with frames queued, reassembly abort
 config        register map: reset values, access types, unmapped addresses, snapshot reads, read and write
-              in one cycle
+              in one cycle, a counter increment moved cycle by cycle past counter_clear
 ============= ==================================================================================================
 
 The 802.3br merge is model-checked before its RTL with two small Murphi
