@@ -81,3 +81,31 @@ reason = "lockup latches where a scan chain passes from one clock domain to anot
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot"]
 reason = "registers are 32-bit aligned and the protection type is ignored, as the interface specification states"
+
+[[fault]]
+patch = "tests/cases/faults/pcp_default_ignored.patch"
+fails = "bench:test=qci"
+
+[[fault]]
+patch = "tests/cases/faults/rx_enable_ignored.patch"
+fails = "bench:test=errors"
+
+[[fault]]
+patch = "tests/cases/faults/clear_loses_to_increment.patch"
+fails = "bench:test=config"
+
+[[fault]]
+patch = "tests/cases/faults/burst_write_not_limited.patch"
+fails = "bench:test=qci"
+
+[[fault]]
+patch = "tests/cases/faults/refill_half_rate.patch"
+fails = "bench:test=qci"
+
+[[fault]]
+patch = "tests/cases/faults/rxc_period_fixed.patch"
+fails = "bench:test=errors"
+
+[[fault]]
+patch = "tests/cases/faults/pad_not_zero.patch"
+fails = "bench:test=errors"
