@@ -116,28 +116,28 @@ fails = "bench:run/test=schedules"
 
 [[fault]]
 patch = "tests/cases/faults/pcp_default_ignored.patch"
-fails = "bench:test=qci"
+fails = "bench:run/test=qci"
 
 [[fault]]
 patch = "tests/cases/faults/rx_enable_ignored.patch"
-fails = "bench:test=errors"
+fails = "bench:run/test=errors"
 
 [[fault]]
 patch = "tests/cases/faults/clear_loses_to_increment.patch"
-fails = "bench:test=config"
+fails = "bench:run/test=config"
 
 [[fault]]
 patch = "tests/cases/faults/burst_write_not_limited.patch"
-fails = "bench:test=qci"
+fails = "bench:run/test=qci"
 
 [[fault]]
 patch = "tests/cases/faults/refill_half_rate.patch"
-fails = "bench:test=qci"
+fails = "bench:run/test=qci"
 
 [[fault]]
 patch = "tests/cases/faults/rxc_period_fixed.patch"
-fails = "bench:test=errors"
+fails = "bench:run/test=errors"
 
 [[fault]]
 patch = "tests/cases/faults/pad_not_zero.patch"
-fails = "bench:test=errors"
+fails = "bench:run/test=errors"
