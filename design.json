@@ -44,7 +44,7 @@
     {"port": "clk_tx", "period_ns": 40.0, "target_ns": 40.0},
     {"port": "rxc_a", "period_ns": 39.996, "target_ns": 39.996},
     {"port": "rxc_b", "period_ns": 39.996, "target_ns": 39.996},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [
@@ -60,7 +60,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=max_frames", "+test=gates", "+test=shapers", "+test=qci", "+test=timestamps", "+test=resets", "+test=errors", "+test=preempt", "+test=config"]
+    "plusargs": ["+test=workload", "+test=max_frames", "+test=gates", "+test=shapers", "+test=qci", "+test=timestamps", "+test=resets", "+test=errors", "+test=preempt", "+test=config", "+test=scan_clock"]
   },
   "spec": "doc/specification.rst",
   "model": "model/tsn_model.py",
