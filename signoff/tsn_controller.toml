@@ -81,3 +81,39 @@ reason = "lockup latches where a scan chain passes from one clock domain to anot
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot"]
 reason = "registers are 32-bit aligned and the protection type is ignored, as the interface specification states"
+
+[[fault]]
+patch = "tests/cases/faults/host_word_count_bit9.patch"
+fails = "bench:test=max_frames"
+
+[[fault]]
+patch = "tests/cases/faults/ipv_slot_unloaded.patch"
+fails = "bench:test=qci"
+
+[[fault]]
+patch = "tests/cases/faults/table_write_mixed_halves.patch"
+fails = "bench:test=qci"
+
+[[fault]]
+patch = "tests/cases/faults/seconds_plus_bit47.patch"
+fails = "bench:test=config"
+
+[[fault]]
+patch = "tests/cases/faults/time_adjust_odd.patch"
+fails = "bench:test=config"
+
+[[fault]]
+patch = "tests/cases/faults/servo_busy_unreported.patch"
+fails = "bench:test=config"
+
+[[fault]]
+patch = "tests/cases/faults/tx_clock_mux_test_mode.patch"
+fails = "bench:test=scan_clock"
+
+[[fault]]
+patch = "tests/cases/faults/timestamp_pop_with_push.patch"
+fails = "bench:test=timestamps"
+
+[[fault]]
+patch = "tests/cases/faults/timestamp_late.patch"
+fails = "bench:test=timestamps"
