@@ -141,3 +141,39 @@ fails = "bench:run/test=errors"
 [[fault]]
 patch = "tests/cases/faults/pad_not_zero.patch"
 fails = "bench:run/test=errors"
+
+[[fault]]
+patch = "tests/cases/faults/host_word_count_bit9.patch"
+fails = "bench:run/test=max_frames"
+
+[[fault]]
+patch = "tests/cases/faults/ipv_slot_unloaded.patch"
+fails = "bench:run/test=qci"
+
+[[fault]]
+patch = "tests/cases/faults/table_write_mixed_halves.patch"
+fails = "bench:run/test=qci"
+
+[[fault]]
+patch = "tests/cases/faults/seconds_plus_bit47.patch"
+fails = "bench:run/test=config"
+
+[[fault]]
+patch = "tests/cases/faults/time_adjust_odd.patch"
+fails = "bench:run/test=config"
+
+[[fault]]
+patch = "tests/cases/faults/servo_busy_unreported.patch"
+fails = "bench:run/test=config"
+
+[[fault]]
+patch = "tests/cases/faults/tx_clock_mux_test_mode.patch"
+fails = "bench:run/test=scan_clock"
+
+[[fault]]
+patch = "tests/cases/faults/timestamp_pop_with_push.patch"
+fails = "bench:run/test=timestamps"
+
+[[fault]]
+patch = "tests/cases/faults/timestamp_late.patch"
+fails = "bench:run/test=timestamps"
