@@ -40,7 +40,7 @@ $(SIM_CELLS):
 	  '  reg enable; always_latch if (!CLK) enable = GATE | SCE; assign GCLK = CLK & enable;' \
 	  'endmodule' > $@
 
-.PHONY: sim sim-one sim-build
+.PHONY: sim sim-one sim-build verify-failure
 
 sim-build: $(SIM_BINARY)
 
@@ -74,6 +74,20 @@ sim: $(SIM_BINARY)
 	done < $(SIM_DIR)/runs.txt; \
 	printf 'all runs %.2f s\n' "$$(awk "BEGIN { print $$(date +%s.%N) - $$total_start }")"; \
 	test $$failed -eq 0
+
+# The verify failure run needs about 3.5 ms of simulated time, several times the whole bench budget, so it is not
+# one of design.json's runs. It passes on the same rule as they do.
+verify-failure: $(SIM_BINARY)
+	@log=$(SIM_DIR)/test=verify_failure.log; start=$$(date +%s.%N); \
+	$(SIM_BINARY) +test=verify_failure +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	last=$$(grep -v '^- ' $$log | tail -n 1); \
+	if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then \
+	  printf 'test=verify_failure     pass  %6.2f s wall\n' "$$seconds"; \
+	else \
+	  printf 'test=verify_failure     FAIL  %6.2f s wall  %s\n' "$$seconds" "$$(grep -m1 'BENCH FAIL\|%Error' $$log)"; \
+	  exit 1; \
+	fi
 
 # One run, for example make sim-one RUN=test=gates
 sim-one: $(SIM_BINARY)
