@@ -81,3 +81,57 @@ reason = "lockup latches where a scan chain passes from one clock domain to anot
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot"]
 reason = "registers are 32-bit aligned and the protection type is ignored, as the interface specification states"
+
+# Bench faults: each check that the MAC and merge cases add, and each check that had not been seen to fail
+[[fault]]
+patch = "tests/cases/faults/tx_gap_11_bytes.patch"
+fails = "bench:test=workload"
+
+[[fault]]
+patch = "tests/cases/faults/tx_frames_skip_64_bytes.patch"
+fails = "bench:test=workload"
+
+[[fault]]
+patch = "tests/cases/faults/tx_bytes_plus_one_64_bytes.patch"
+fails = "bench:test=workload"
+
+[[fault]]
+patch = "tests/cases/faults/rx_frames_skip_256_to_511.patch"
+fails = "bench:test=workload"
+
+[[fault]]
+patch = "tests/cases/faults/tx_bytes_plus_one_over_1000.patch"
+fails = "bench:test=max_frames"
+
+[[fault]]
+patch = "tests/cases/faults/rx_reset_counted_as_crc_error.patch"
+fails = "bench:test=resets"
+
+[[fault]]
+patch = "tests/cases/faults/rx_reset_in_fragment_counted_as_assembly_error.patch"
+fails = "bench:test=resets"
+
+[[fault]]
+patch = "tests/cases/faults/merge_rx_start_keeps_state.patch"
+fails = "bench:test=preempt"
+
+[[fault]]
+patch = "tests/cases/faults/link_entry_5_without_write.patch"
+fails = "bench:test=preempt"
+
+[[fault]]
+patch = "tests/cases/faults/rgmii_rx_end_without_start.patch"
+fails = "bench:test=errors"
+
+[[fault]]
+patch = "tests/cases/faults/rx_walker_keeps_last_block.patch"
+fails = "bench:test=errors"
+
+[[fault]]
+patch = "tests/cases/faults/merge_rx_bad_final_uncounted.patch"
+fails = "bench:test=errors"
+
+[[fault]]
+patch = "tests/cases/faults/verify_attempts_stuck.patch"
+command = "make verify-failure"
+says = "BENCH FAIL verify failure"
