@@ -91,7 +91,7 @@ verify-failure: $(SIM_BINARY)
 	seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	last=$$(grep -v '^- ' $$log | tail -n 1); \
 	if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; then \
-	  printf 'test=verify_failure     pass  %6.2f s wall\n' "$$seconds"; \
+	  printf 'test=verify_failure     pass  %6.2f s wall, %s\n' "$$seconds" "$$(grep -o '[0-9]* us simulated' $$log)"; \
 	else \
 	  printf 'test=verify_failure     FAIL  %6.2f s wall  %s\n' "$$seconds" "$$(grep -m1 'BENCH FAIL\|%Error' $$log)"; \
 	  exit 1; \

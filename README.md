@@ -84,6 +84,7 @@ verdict SIGNOFF PASS counts as signed off. The IHP SG13G2 PDK is read from `$PDK
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, synthesis, floorplan and placement, the constraint, supply, macro and floorplan checks on the placed design, equivalence of the placed netlist with the RTL, sign-off's early checks and the self-tests of our own checks |
 | `make sim` | every testbench run in Verilator |
+| `make verify-failure` | the testbench's 802.3br verify failure run (about 3.3 ms of simulated time), outside sign-off's list of runs |
 | `make model` | the two Murphi models of the 802.3br merge (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `eco` | the flow, one stage at a time, each saved as a database under `build/pnr/` |
 | `make views` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode |
