@@ -85,51 +85,51 @@ reason = "registers are 32-bit aligned and the protection type is ignored, as th
 # Bench faults: each check that the MAC and merge cases add, and each check that had not been seen to fail
 [[fault]]
 patch = "tests/cases/faults/tx_gap_11_bytes.patch"
-fails = "bench:test=workload"
+fails = "bench:run/test=workload"
 
 [[fault]]
 patch = "tests/cases/faults/tx_frames_skip_64_bytes.patch"
-fails = "bench:test=workload"
+fails = "bench:run/test=workload"
 
 [[fault]]
 patch = "tests/cases/faults/tx_bytes_plus_one_64_bytes.patch"
-fails = "bench:test=workload"
+fails = "bench:run/test=workload"
 
 [[fault]]
 patch = "tests/cases/faults/rx_frames_skip_256_to_511.patch"
-fails = "bench:test=workload"
+fails = "bench:run/test=workload"
 
 [[fault]]
 patch = "tests/cases/faults/tx_bytes_plus_one_over_1000.patch"
-fails = "bench:test=max_frames"
+fails = "bench:run/test=max_frames"
 
 [[fault]]
 patch = "tests/cases/faults/rx_reset_counted_as_crc_error.patch"
-fails = "bench:test=resets"
+fails = "bench:run/test=resets"
 
 [[fault]]
 patch = "tests/cases/faults/rx_reset_in_fragment_counted_as_assembly_error.patch"
-fails = "bench:test=resets"
+fails = "bench:run/test=resets"
 
 [[fault]]
 patch = "tests/cases/faults/merge_rx_start_keeps_state.patch"
-fails = "bench:test=preempt"
+fails = "bench:run/test=preempt"
 
 [[fault]]
 patch = "tests/cases/faults/link_entry_5_without_write.patch"
-fails = "bench:test=preempt"
+fails = "bench:run/test=preempt"
 
 [[fault]]
 patch = "tests/cases/faults/rgmii_rx_end_without_start.patch"
-fails = "bench:test=errors"
+fails = "bench:run/test=errors"
 
 [[fault]]
 patch = "tests/cases/faults/rx_walker_keeps_last_block.patch"
-fails = "bench:test=errors"
+fails = "bench:run/test=errors"
 
 [[fault]]
 patch = "tests/cases/faults/merge_rx_bad_final_uncounted.patch"
-fails = "bench:test=errors"
+fails = "bench:run/test=errors"
 
 [[fault]]
 patch = "tests/cases/faults/verify_attempts_stuck.patch"
