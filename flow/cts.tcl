@@ -167,7 +167,8 @@ foreach port $domain_clock_ports {
 
 # Clock trees, with the RGMII branches left as they are
 set_cts_config -skip_nets $branch_nets
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$::env(FLOW_CTS_OPTIONS)
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  {*}$::env(FLOW_CTS_OPTIONS)
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
@@ -224,15 +225,28 @@ set scan_domain_pins [dict create]
 foreach clock $scan_balanced_clocks {
   dict set scan_domain_pins $clock [all_registers -rise_clock $clock -clock_pins]
 }
+# Arrivals read here are the latest over all scenes, so the functional side of
+# every domain mux is cut in func while the shift arrivals are compared. With
+# scan_clk beside clk_core, the bus domain's func arrival (behind its own
+# delay cells) hid a shift arrival 1.6 ns ahead of the core's.
+set domain_muxes {}
+foreach port $domain_clock_ports {
+  lappend domain_muxes [get_cells [[clock_mux_of $port] getName]]
+}
+foreach mux $domain_muxes {
+  set_disable_timing -from A0 -to X $mux
+}
 set_mode shift
 set scan_delays 0
 foreach clock $scan_balanced_clocks {
   set mux [clock_mux_of $clock]
   free_muxes $mux 1
+  set scan_net [get_nets -of_objects [lindex [mux_pins $mux A1] 0]]
+  unset_dont_touch $scan_net
   for {set count 0} {$count < $scan_delay_limit} {incr count} {
     estimate_parasitics -placement
     set gap [expr {[mean_arrival $core_clock_pins] - [mean_arrival [dict get $scan_domain_pins $clock]]}]
-    if {$gap <= $scan_clock_lead} {
+    if {$gap <= [dict get $scan_clock_lead $clock]} {
       break
     }
     insert_buffer -buffer_cell $scan_delay_cell -load_pins [mux_pins $mux A1] \
@@ -240,9 +254,15 @@ foreach clock $scan_balanced_clocks {
     incr scan_delays
   }
   free_muxes $mux 0
+  if {[string match scan_clk* [get_full_name $scan_net]]} {
+    set_dont_touch $scan_net
+  }
   puts [format "scan clock: %s %d delay cells, %.3f ns ahead of the core" $clock $count $gap]
 }
 set_mode func
+foreach mux $domain_muxes {
+  unset_disable_timing -from A0 -to X $mux
+}
 detailed_placement
 
 # Repair in every scene. Setup repair may still even out the tree, so the

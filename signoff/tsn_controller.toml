@@ -82,6 +82,66 @@ what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot"]
 reason = "registers are 32-bit aligned and the protection type is ignored, as the interface specification states"
 
+[[fault]]
+patch = "tests/cases/faults/gate_window_bit6.patch"
+fails = "bench:run/test=gates"
+
+[[fault]]
+patch = "tests/cases/faults/gate_cycle_extension.patch"
+fails = "bench:run/test=gates"
+
+[[fault]]
+patch = "tests/cases/faults/gate_interval_msb.patch"
+fails = "bench:run/test=gates"
+
+[[fault]]
+patch = "tests/cases/faults/gate_far_step.patch"
+fails = "bench:run/test=gates"
+
+[[fault]]
+patch = "tests/cases/faults/gate_latency_stages.patch"
+fails = "bench:run/test=gates"
+
+[[fault]]
+patch = "tests/cases/faults/time_adjust_borrow.patch"
+fails = "bench:run/test=gates"
+
+[[fault]]
+patch = "tests/cases/faults/gate_scan_generation.patch"
+fails = "bench:run/test=gates"
+
+[[fault]]
+patch = "tests/cases/faults/gate_enable_restart.patch"
+fails = "bench:run/test=schedules"
+
+[[fault]]
+patch = "tests/cases/faults/pcp_default_ignored.patch"
+fails = "bench:run/test=qci"
+
+[[fault]]
+patch = "tests/cases/faults/rx_enable_ignored.patch"
+fails = "bench:run/test=errors"
+
+[[fault]]
+patch = "tests/cases/faults/clear_loses_to_increment.patch"
+fails = "bench:run/test=config"
+
+[[fault]]
+patch = "tests/cases/faults/burst_write_not_limited.patch"
+fails = "bench:run/test=qci"
+
+[[fault]]
+patch = "tests/cases/faults/refill_half_rate.patch"
+fails = "bench:run/test=qci"
+
+[[fault]]
+patch = "tests/cases/faults/rxc_period_fixed.patch"
+fails = "bench:run/test=errors"
+
+[[fault]]
+patch = "tests/cases/faults/pad_not_zero.patch"
+fails = "bench:run/test=errors"
+
 # Bench faults: each check that the MAC and merge cases add, and each check that had not been seen to fail
 [[fault]]
 patch = "tests/cases/faults/tx_gap_11_bytes.patch"
