@@ -45,7 +45,18 @@ set eco_nets {}
 if {[file exists $eco_edits]} {
   source $eco_edits
 }
+# scan_en is lifted from its case analysis in both modes for the repair of
+# slew and load, since the nets behind it count as constant under it.
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports $scan_enable_port]
+}
 repair_design -slew_margin $repair_margin_pct -cap_margin $repair_margin_pct
+set_mode func
+set_case_analysis 0 [get_ports $scan_enable_port]
+set_mode shift
+set_case_analysis 1 [get_ports $scan_enable_port]
+set_mode func
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 

@@ -283,27 +283,32 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 # buffering and repair, one small buffer drove all of it and put 0.6 ns on
 # the core's scan branch at the slow corner. The buffers that synthesis put
 # on scan_clk come out first.
-set scan_port_net [[$block findBTerm scan_clk] getNet]
-set merged 1
-while {$merged} {
-  set merged 0
-  foreach iterm [$scan_port_net getITerms] {
-    set inst [$iterm getInst]
-    if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
-      set buffered_net [[$inst findITerm X] getNet]
-      foreach load [$buffered_net getITerms] {
-        if {[$load getInst] ne $inst} {
-          $load disconnect
-          $load connect $scan_port_net
+proc remove_port_buffers {port} {
+  global block
+  set port_net [[$block findBTerm $port] getNet]
+  set merged 1
+  while {$merged} {
+    set merged 0
+    foreach iterm [$port_net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+        set buffered_net [[$inst findITerm X] getNet]
+        foreach load [$buffered_net getITerms] {
+          if {[$load getInst] ne $inst} {
+            $load disconnect
+            $load connect $port_net
+          }
         }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $buffered_net
+        set merged 1
+        break
       }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $buffered_net
-      set merged 1
-      break
     }
   }
 }
+remove_port_buffers scan_clk
+
 set south_scan_pins {}
 set south_x 0.0
 set south_y 0.0
@@ -356,9 +361,14 @@ foreach net $scan_chain_nets {
 buffer_ports -inputs -outputs
 
 # Repair and legalize. The ports under case analysis are buffered too, which
-# gives scan_en its buffer tree.
+# gives scan_en its buffer tree. Nets behind scan_en count as constant under
+# its case analysis and get no slew repair, so it is lifted for this step:
+# synthesis drove a synchronizer flop's scan enable 1,900 um away through a
+# chain of its own small buffers and inverters, at 2.6 ns of slew.
 estimate_parasitics -placement
+unset_case_analysis [get_ports $scan_enable_port]
 repair_design -case_ports
+set_case_analysis 0 [get_ports $scan_enable_port]
 detailed_placement
 check_placement
 

@@ -120,7 +120,7 @@ set lockup_latch sg13g2_dllrq_1
 set tie_high_cell {sg13g2_tiehi L_HI}
 set clock_mux_pattern {^sg13g2_mux2_}
 set clock_gate_pattern {^sg13g2_slgcp_}
-set synchronizer_first_stage {[./](stage|sample)\[0\](\$_|$)}
+set synchronizer_first_stage {[./](stage|sample)\\?\[0\\?\](\$_|$)}
 set report_paths 200
 
 # RGMII cells beside their pins
