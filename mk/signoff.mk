@@ -3,7 +3,7 @@
 SIGNOFF_OUT ?= $(BUILD)/signoff/tsn_controller
 SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff signoff-own
+.PHONY: signoff signoff-own signoff-shift-power
 
 signoff: eco
 	python3 scripts/power_sources.py $(BUILD)/pnr/6_eco.def signoff/power_sources.toml
@@ -13,3 +13,7 @@ signoff: eco
 
 # Our own checks of the targets that the sign-off command does not measure
 signoff-own: check-targets check-lanes check-capture check-scan check-xprop
+
+# Power and static IR drop in shift, on a workload that shifts random data through every chain
+signoff-shift-power:
+	signoff run signoff/tsn_controller_shift.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/shift_power
