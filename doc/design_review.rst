@@ -179,3 +179,58 @@ of commit fdcd57b, in which all ten runs pass.
   every corner.
 * S3: test=resets passes, with a bus reset started in each cycle of one
   register write and a core reset in each cycle of one register read.
+
+Third review: findings on the signed layout
+-------------------------------------------
+
+The third review read the layout of run 16 and its sign-off 03 against the
+requirements. Each finding, its answer and what shows it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 40 17
+
+   * - ID
+     - Finding
+     - Answer
+     - Shown by
+   * - F1
+     - The README measured the block against the first size estimate.
+     - The specification's planned size is corrected to about 95,000 cells (ceiling 190,000) with a die-area goal of 6.9 mm². The README, the specification and the sizing record use it. QUEUE_DEPTH stays 4.
+     - sign-off size and goals
+   * - F2
+     - The target checks read the functional constraints only.
+     - The clock targets (clk_core skew and insertion delay, port flop skews) are measured in both modes at both corners. Shift missed the insertion delay by 0.851 ns on run 16, because scan_clk came from the south edge to the core mux by the north pin through one small repair buffer. scan_clk now has its pin beside clk_core and drives the core and bus muxes directly.
+     - make check-targets; runs 17 to 20
+   * - F3
+     - The 5-cycle gate latency and the absolute timestamp point were not checked.
+     - The gate latency is a concurrent assertion in gate_control over every entry change of every run. The design takes 3 cycles, so one extra register stage (4) stays inside the bound; the fault adds three. Every stamp after a time set is checked against the set time plus the documented offset, and a stamp one cycle late fails.
+     - test=gates, test=timestamps; faults gate_latency_stages, timestamp_late
+   * - F4
+     - Capture timing was not checked.
+     - An own capture-mode report (test_mode 1, scan_en 0, scan_clk at 40 ns) times setup and hold at both corners. It was seen to fail with the period cut to 2 ns.
+     - make check-capture
+   * - F5
+     - The SDC timed clk_bus and clk_core at one phase, though the chip may deliver them 0.1 ns apart.
+     - 0.1 ns of inter-clock uncertainty is added both ways, for setup and hold. The worst such paths are a core to bus hold (u_axil_slave busy) and a core to bus setup.
+     - sign-off slack
+   * - F6
+     - Shift insertion delay was likely over 2.7 ns.
+     - It was 3.551 ns at the slow corner. With scan_clk beside clk_core and a tree of strong cells it is 2.270 ns (func 2.351 ns).
+     - make check-targets
+   * - F7
+     - The bus balance check anchored on an SRAM clock pin.
+     - It now anchors on the clk_core registers and reports the SRAM clock pins apart. The result on run 16 was unchanged (0.010 ns slow, 0.037 ns fast).
+     - make check-targets
+   * - F8
+     - The transmit lanes seemed to get no common-path credit.
+     - The timer gives the credit on all 80 lane paths (147 to 153 ps slow, 69 ps fast), and the judge's sign was right. Hold slack equals early skew plus 250 ps with the credit included. The judge now fails a credit of the other sign. The lanes are judged with the credit.
+     - make check-lanes; runs/rgmii_lanes_d8d6a76_credit.rst
+   * - F9
+     - The specification gave the first outline and pin span.
+     - The floorplan section gives the built outline (3,069 x 2,200 um), the macro places and the pin spans.
+     - floorplan check in CI
+   * - L1
+     - Port B's receive lanes seemed to carry more data delay, and the stream table inputs keep large hold slack.
+     - Port B's data delay is the same as port A's; its rising capture clock arrived 0.25 ns earlier. Both ports carried delay cells that only shift hold at the fast corner asked for, because the scan balance left the receive domains far ahead. With scan_clk beside clk_core the receive domains take no scan delay cells. The stream table's hold cells came from the ECO round's hold repair on parasitics read before its own SRAM clock edits. That round is unchanged, so the padding may remain.
+     - runs/checks_shift_capture.rst
