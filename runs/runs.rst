@@ -25,18 +25,26 @@ failed and what went unchecked.
 11  c9e9b4a             eco          -0.015      -0.090    -0.044  0          0    2.52      56.6   fail (shift, bus skew)   c9e9b4a
 12  c9e9b4a             eco          -0.027      -0.079    0.000   0          0    2.53      56.7   not run                  c9e9b4a+
 13  550b191             eco          0.000       0.000     0.000   0          0    2.53      56.7   fail (one load)          c9e9b4a+
-14  550b191             eco          0.000       0.000     0.000   0          0    2.53      56.7   pass (stale pending row) 60ef06a
+14  550b191             eco          0.000       0.000     0.000   0          0    2.53      56.7   pass (stale pending)     60ef06a
 15  550b191             eco          0.000       0.000     0.000   0          0    2.52      58.1   not run                  5987653
 16  d8d6a76             eco          -0.005      -0.005    0.000   0          0    2.62      56.9   whole run, sign-off 03   0b74c96
+17  570983d             tree         --          --        --      --         --   --        --     not run                  not kept
+18  570983d             eco          0.000       0.000     0.000   0          0    2.59      56.4   fail (2 checks)          f81522a
+19  570983d             eco          0.000       0.000     0.000   0          0    --        --     fail (2 checks)          9dd6698
+20  570983d             eco          0.000       0.000     0.000   0          0    2.64      57.1   whole run, sign-off 04   6896957
 ==  ==================  ===========  ==========  ========  ======  =========  ===  ========  =====  =======================  =========
 
 "fp" marks a cell area taken at the floorplan, after the scan swap. Run 01's
 utilization of 60.1% was measured after routing in its own folder. Runs 02 to
 08 ran on uncommitted states of the flow on top of commit 1da8a75, and a "+"
 marks a run whose flow had changes beyond the named commit, which the next
-commit holds. Run 16 is the committed flow on the current netlist, and its ECO
-layout (6_eco) is the one handed off. Run 16's setup figure is the flow's own
+commit holds. Run 16 was the committed flow on the netlist of commit d8d6a76.
+Run 16's setup figure is the flow's own
 extraction; sign-off's slack check passes on the same layout (+0.033 ns).
+Run 17 ran an uncommitted flow (core mux between the two clock pins) that was
+dropped after the tree stage. Runs 18 to 20 take the netlist of the gate_control
+fixes; run 19's utilization was not measured. Run 20's ECO layout is the one
+handed off, and its setup figure is the flow's own extraction.
 
 Records
 -------
@@ -57,6 +65,8 @@ Records
 * 14_final.rst
 * 15_timing_driven.rst
 * 16_timing_fixes.rst
+* 17_scan_clock_feed.rst (runs 17 to 20)
+* rgmii_lanes_run20.rst
 * checks_shift_capture.rst (our own checks in shift and capture on run 16's layout)
 * rgmii_lanes_d8d6a76_credit.rst
 * sizing.rst
