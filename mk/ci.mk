@@ -22,6 +22,7 @@ ci:
 
 ci-steps:
 	$(call ci_step,signoff_function,signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) --out $(BUILD)/signoff_ci)
+	$(call ci_step,verify_failure,$(MAKE) verify-failure)
 	$(call ci_step,synthesis,$(MAKE) synth)
 	$(call ci_step,placement,$(MAKE) place)
 	$(call ci_step,constraints,python3 scripts/checks/constraints.py $(BUILD)/pnr/reports --mode func constraints/func.sdc --mode shift constraints/shift.sdc)
