@@ -43,6 +43,6 @@ reason = "scan chains are stitched after the first global placement, so the RTL 
 
 [power]
 mode = "shift"
-workload = "test=shift_power"
+workload = "+test=shift_power"
 from_ns = "shift_start_ns"
 to_ns = "shift_end_ns"
