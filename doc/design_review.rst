@@ -212,8 +212,8 @@ requirements. Each finding, its answer and what shows it:
      - make check-capture
    * - F5
      - The SDC timed clk_bus and clk_core at one phase, though the chip may deliver them 0.1 ns apart.
-     - 0.1 ns of inter-clock uncertainty is added both ways, for setup and hold. The worst such paths are a core to bus hold (u_axil_slave busy) and a core to bus setup.
-     - sign-off slack
+     - 0.1 ns of inter-clock uncertainty is added both ways, for setup and hold. On layout run 20 the worst bus to core hold is +0.309 ns (fast) and the worst core to bus setup +0.457 ns (slow). The block's worst setup and hold (+0.065 and +0.079 ns) are transmit lanes, clk_tx against TXC.
+     - sign-off slack; runs/signoff_04_final.rst
    * - F6
      - Shift insertion delay was likely over 2.7 ns.
      - It was 3.551 ns at the slow corner. With scan_clk beside clk_core and a tree of strong cells it is 2.270 ns (func 2.351 ns).

@@ -11,48 +11,52 @@ the gate lists and the stream table.
 
 ## Status
 
-The block is not signed off. The last whole sign-off run (sign-off 03 in [runs/](runs/)) is on the layout built
-from commit d8d6a76 with the flow of commit 0b74c96 (layout run 16). Every layout and timing check passes there:
-setup and hold in both modes at slow, typical and fast (worst setup +0.033 ns, worst hold +0.076 ns), DRC, LVS,
-routing, antenna, grid, IR drop, power, electrical, clocks, equivalence with the synthesized netlist and with the
-RTL, crossings, structure, constraints and macros. After the bench's rollover fix the bench (all ten runs),
-coverage and the gate-level runs pass on the same netlists. Still open are the mutant draw (22 or 23 of 30
-caught where 85% is needed) and the run record, which is written only from a run with nothing open.
+The block is not signed off. The layout is run 20 in [runs/](runs/): the netlist synthesized from the RTL of commit d2f49f1 (identical to
+the one from commit 570983d, as the later RTL change is an assertion) through the flow of commit 6896957. Its whole sign-off is sign-off 04
+([runs/signoff_04_final.rst](runs/signoff_04_final.rst)). Every check that sign-off judged on this layout passed in its first whole run except the run record, which failed only on its own stale pending row; a second run was killed for lack of memory while it built the fault benches, and a third was under way when this was written. `signoff run --release` has not been run.
 
-Placed timing meets its target: with timing-driven placement and the RTL's register stages, the placed WNS at the
-slow corner in func mode is -0.208 ns against the -0.43 ns bound (it was -6.747 ns at the freeze RTL with the
-earlier placement). Our own checks pass every clock, lane, utilization and scan target on that layout in func mode. In shift
-mode the clk_core insertion delay (3.551 ns at the slow corner) and the port flop skews (up to 334 ps) miss their
-targets ([runs/checks_shift_capture.rst](runs/checks_shift_capture.rst)), and scan capture timing passes. Open items,
-each with its reason, are in [signoff/pending](signoff/pending): the mutant draw, the run record, the bench's
-list of rules it does not exercise and of new checks not yet seen to fail, and two gate control faults found outside the bench (a stale list read after a wrap, and a scan
-that never restarts when the gate is disabled between placing a change and its swap).
+This round fixed two gate control faults that the bench now reaches (a stale list word after an in-list wrap, and a
+scan that never restarted when the gate was disabled between placing a change and its swap), timed the allowed
+0.1 ns offset between clk_bus and clk_core, and held every clock target in shift mode too. Shift missed the
+insertion delay target by 0.85 ns on run 16, because scan_clk came from the south edge to the core clock mux by
+the north pin; scan_clk now has its pin beside clk_core ([runs/17_scan_clock_feed.rst](runs/17_scan_clock_feed.rst)).
+The bench gained directed cases for every survivor of the last mutant draw that has an observable effect, for the
+rules it did not exercise, a gate latency assertion, an absolute timestamp origin check and a verify failure run
+(`make verify-failure`, about 3.3 ms of simulated time and 30 to 50 s of wall time, run in CI because it is too
+long for sign-off's bench runs). Each new check has a fault in sign-off's faults check. What stays open, each with
+its reason, is in [signoff/pending](signoff/pending): counter wrap is not exercised, three mutants of the last draw
+have no killing test (listed in the sign-off 04 record), the timestamp origin check leans on the bench's reading of
+when a time set loads, and the workload run transmits minimum frames only.
 
-RTL freeze is declared at commit 550b191. Changes since, each with the report that gave its reason in its commit:
-register stages for the placed-timing target (register reads, the host stream and its room, credit and meter
-sums, the selection's head, the receive CRC start, the push and the merge's sender), and fixed selects in the
-merge and the stream filter, which the mutant check's netlist front end misread.
+RTL freeze is declared at commit 550b191. Changes since, each with the report, review or failing test that gave
+its reason in its commit: register stages for the placed-timing target (register reads, the host stream and its
+room, credit and meter sums, the selection's head, the receive CRC start, the push and the merge's sender), fixed
+selects in the merge and the stream filter, which the mutant check's netlist front end misread, the two gate
+control fixes, and the gate latency assertion (verification only).
 
 | Target (specification) | Measured | Where from |
 |---|---|---|
-| Clock 117.5 MHz (8.51 ns), func and shift, slow, typical and fast corners, 5% OCV | setup and hold met in both modes, worst setup +0.033 ns, worst hold +0.076 ns | sign-off 03, slack |
-| Placed WNS within 5% of the period (-0.43 ns), slow corner, func | -0.208 ns, 17 endpoints under 0 | layout run 16, place report |
-| RGMII transmit lanes within ±0.3 ns of TXC at both corners | all 80 lane-edge rows pass, skew -211 to +138 ps at slow (window -250 to +150 ps) | layout run 16, our lane check; [runs/rgmii_lanes_d8d6a76.rst](runs/rgmii_lanes_d8d6a76.rst) |
-| RGMII receive lanes captured with positive setup and hold at both corners | at least +220 ps setup and +685 ps hold | layout run 16, our lane check; sign-off 03, slack |
-| TXC duty cycle 45 to 55% | 49.4 to 50.9% slow, 49.7 to 50.4% fast | layout run 16, our target check |
-| Skew among each port's launch or capture flops ≤ 150 ps | func: 85 ps launch, 84 ps capture at slow; shift: 311 ps launch, 334 ps capture at slow (fails), 139 ps at fast | layout run 16, our target check |
-| clk_core skew ≤ 0.6 ns (SRAM clock pins included) | 0.584 ns slow, 0.233 ns fast, the same in both modes | layout run 16, our target check |
-| clk_core insertion delay ≤ 2.7 ns | func: 2.550 ns slow, 1.013 ns fast; shift (from scan_clk): 3.551 ns slow (fails), 1.349 ns fast | layout run 16, our target check |
-| clk_bus balanced to clk_core within 0.2 ns (plan) | 0.010 ns outside the clk_core register range at slow, 0.037 ns at fast | layout run 16, our target check |
-| Scan capture timing (test_mode 1, scan_en 0, 40 ns) | worst setup +1.482 ns (slow), worst hold +0.101 ns (fast), both met | layout run 16, our capture check |
-| SRAM read and input hold (review finding R19) | read at least +0.805 ns slow, input hold at least +0.148 ns fast | layout run 16, SRAM slack report |
-| Clocks: built trees, slew, registers at ports near their mean (sign-off clocks) | pass | sign-off 03, clocks and electrical |
-| Utilization 56% | 56.9% routed (54.2% placed) | layout run 16, our target and floorplan checks |
-| Static IR drop ≤ 3% per rail | 0.097% (1.16 mV), fed where an assumed chip TopMetal2 grid of 200 um pitch crosses the TopMetal1 straps | sign-off 03, ir |
-| Power (workload run, typical corner) | 92.5 mW, of it 31.7 mW in the clock trees | sign-off 03, power |
-| DRC (no waiver) and LVS | pass (main rules; density and extra rules not run) | sign-off 03, drc, lvs |
-| Line rate on both ports both ways (FIGURE line_rate_pct 100) | 100 in the workload run (goal passes) | sign-off 03, bench and goals |
-| Cells about 95,000 (planned size; sign-off ceiling 190,000) | 98,206 cells, 92,892 without buffers and ties, 25,843 registers | synthesis of commit d8d6a76; [runs/sizing.rst](runs/sizing.rst) |
+| Clock 117.5 MHz (8.51 ns), func and shift, slow, typical and fast corners, 5% OCV | setup and hold met in both modes at every corner, worst setup +0.065 ns, worst hold +0.079 ns (both transmit lanes, clk_tx against TXC, slow corner) | sign-off 04, slack |
+| Placed WNS within 5% of the period (-0.43 ns), slow corner, func | -0.121 ns | layout run 20, place report |
+| RGMII transmit lanes within ±0.3 ns of TXC at both corners | all 40 transmit lane-edge rows pass, skew -210 to +122 ps at slow (window -250 to +150 ps, with the common-path credit) | layout run 20, our lane check; [runs/rgmii_lanes_run20.rst](runs/rgmii_lanes_run20.rst) |
+| RGMII receive lanes captured with positive setup and hold at both corners | at least +403 ps setup and +521 ps hold | layout run 20, our lane check |
+| TXC duty cycle 45 to 55% | 49.4 to 51.0% slow, 49.7 to 50.4% fast | layout run 20, our target check |
+| Skew among each port's launch or capture flops ≤ 150 ps, both modes | func: 110 ps slow, 49 ps fast; shift: 136 ps slow, 63 ps fast | layout run 20, our target check |
+| clk_core skew ≤ 0.6 ns (SRAM clock pins included), both modes | 0.480 ns slow, 0.191 ns fast | layout run 20, our target check |
+| clk_core insertion delay ≤ 2.7 ns, both modes | func: 2.351 ns slow, 0.954 ns fast; shift (from scan_clk): 2.270 ns slow, 0.919 ns fast | layout run 20, our target check |
+| clk_bus balanced to clk_core within 0.2 ns (plan), anchored on the clk_core registers | 0.083 ns beyond the register range at slow, 0.060 ns at fast | layout run 20, our target check |
+| clk_bus delivered within 0.1 ns of clk_core (integration notes) | timed as inter-clock uncertainty both ways, setup and hold | constraints/func.sdc; sign-off 04, slack |
+| Scan capture timing (test_mode 1, scan_en 0, 40 ns) | worst setup +3.351 ns (slow), worst hold +0.070 ns (fast), both met | layout run 20, our capture check |
+| SRAM read and input hold (review finding R19) | read at least +0.896 ns slow, input hold at least +0.121 ns fast | layout run 20, SRAM slack report in [runs/17_scan_clock_feed.rst](runs/17_scan_clock_feed.rst) |
+| Clocks: built trees, slew, registers at ports near their mean (sign-off clocks), both modes | pass | sign-off 04, clocks and electrical |
+| Utilization 56% | 57.1% routed | layout run 20, our target check |
+| Static IR drop ≤ 3% per rail, func workload | 0.097% (1.16 mV), fed where an assumed chip TopMetal2 grid of 200 um pitch crosses the TopMetal1 straps | sign-off 04, ir |
+| Static IR drop ≤ 3% per rail and power, shift workload | 54.5 mW over 1,000 shift cycles at 25 MHz, of it 19.0 mW in the clock trees; IR drop 0.038% (0.46 mV) | make signoff-shift-power on layout run 20 |
+| Power (workload run, typical corner) | 97.5 mW, of it 36.7 mW in the clock trees | sign-off 04, power |
+| DRC (no waiver) and LVS | pass (main rules; density and extra rules not run) | sign-off 04, drc, lvs |
+| Line rate on both ports both ways (FIGURE line_rate_pct 100) | 100 in the workload run (goal passes) | sign-off 04, bench and goals |
+| Cells about 95,000 (planned size; sign-off ceiling 190,000) | 98,163 cells, 93,056 without buffers and ties, 25,835 registers | synthesis of commit d2f49f1; [runs/sizing.rst](runs/sizing.rst) |
+| Die area at most 6.9 mm2 (goal) | 6.75 mm2 (3,069 x 2,200 um) | sign-off 04, goals |
 
 The planned size is about 95,000 cells. The first estimate of about 31,000 did not hold for the specified
 function (the registers alone come to about 25,000), and the specification's size was corrected to the
@@ -82,13 +86,14 @@ verdict SIGNOFF PASS counts as signed off. The IHP SG13G2 PDK is read from `$PDK
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, synthesis, floorplan and placement, the constraint, supply, macro and floorplan checks on the placed design, equivalence of the placed netlist with the RTL, sign-off's early checks and the self-tests of our own checks |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the verify failure run, synthesis, floorplan and placement, the constraint, supply, macro and floorplan checks on the placed design, equivalence of the placed netlist with the RTL, sign-off's early checks and the self-tests of our own checks |
 | `make sim` | every testbench run in Verilator |
 | `make verify-failure` | the testbench's 802.3br verify failure run (about 3.3 ms of simulated time), outside sign-off's list of runs |
 | `make model` | the two Murphi models of the 802.3br merge (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `eco` | the flow, one stage at a time, each saved as a database under `build/pnr/` |
 | `make views` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode |
 | `make signoff` | the whole flow from a clean checkout to the ECO round's GDS, then `signoff run` and our own checks |
+| `make signoff-shift-power` | sign-off's power and IR checks in shift mode, on a workload that shifts random data through every chain (`signoff/tsn_controller_shift.toml`) |
 | `make check-targets check-lanes check-capture check-scan check-xprop` | our own checks of what sign-off does not measure: clock skew and insertion and port flop skew in func and shift, TXC duty cycle, per-lane RGMII tables, utilization, scan capture timing, the scan flush and the four-state reset run |
 
 `build/` holds every result and is never committed. Each stage reruns when the content of its inputs changes.
