@@ -80,11 +80,12 @@ Whole sign-off runs
 01  finish of 1da8a75 netlist  14                -3.543 (shift)   -1.350 (shift)  signoff_01_first_whole.rst
 02  6_eco built from 550b191   18 (+3 stale)     +0.029           +0.109          signoff_02_final_layout.rst
 03  6_eco built from d8d6a76   25                +0.033           +0.076          signoff_03_timing_fixes.rst
-04  6_eco of layout run 20     30, then --       +0.065           +0.079          signoff_04_final.rst
+04  6_eco of layout run 20     30, then 31 PASS  +0.065           +0.079          signoff_04_final.rst
 ==  =========================  ================  ===============  ==============  ==================================
 
 The per-lane RGMII tables of the second are in rgmii_lanes_550b191.rst, those of
 the third in rgmii_lanes_d8d6a76.rst, those of the fourth in
-rgmii_lanes_run20.rst. Sign-off 04 is two whole runs on one layout: the first,
-with --record, failed only its record check on a stale pending row, and the
-second gives the verdict.
+rgmii_lanes_run20.rst. Sign-off 04 is four whole runs on one layout: the first,
+with --record, failed only its record check on a stale pending row, the second
+and third gave no verdict (memory, end of session), and the fourth, on commit
+334317a, gave SIGNOFF PASS.

@@ -10,7 +10,27 @@ longer matched a failure. It wrote runs/signoff.csv. A second whole run at
 -j 14, with that row removed, passed every check up to and including mutants
 (29 checks) and was then killed by the kernel for lack of memory while it
 built the fault benches in parallel, so it gave no verdict. A third whole run
-at -j 10 followed. Its result is not in this record.
+at -j 10 passed every check up to and including mutants and was cut off in the
+faults check when the machine's session ended. A fourth whole run at -j 10, on
+commit 334317a with the layout unchanged (``make eco`` found every stage up to
+date), gave the verdict::
+
+   PASS  bench        20 of 20 items passed, 323 s
+   PASS  slack        39 of 39 items passed, 456 s
+   PASS  coverage     3 of 3 items passed, 766 s
+   PASS  clocks       22 of 22 items passed, 817 s
+   PASS  lvs          12 of 12 items passed, 1579 s
+   PASS  drc          3 of 3 items passed, 2004 s
+   PASS  gatesim      24 of 24 items passed, 2215 s
+   PASS  ir           2 of 2 items passed, 2282 s
+   PASS  mutants      2 of 2 items passed, 2943 s
+   PASS  faults       37 of 37 items passed, 2202 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tsn_controller: 31 passed; not applicable: frozen, rebuilt, levels
+
+Its figures equal those of the record run (setup +0.06524 ns, hold
++0.078789 ns, 97.487 mW, 98,154 cells), and the mutant draw left the same
+seven survivors.
 
 
 Excerpt of the first run (notes left out)::

@@ -11,9 +11,9 @@ the gate lists and the stream table.
 
 ## Status
 
-The block is not signed off. The layout is run 20 in [runs/](runs/): the netlist synthesized from the RTL of commit d2f49f1 (identical to
+The block is signed off: SIGNOFF PASS in a whole run on commit 334317a (sign-off 04). The layout is run 20 in [runs/](runs/): the netlist synthesized from the RTL of commit d2f49f1 (identical to
 the one from commit 570983d, as the later RTL change is an assertion) through the flow of commit 6896957. Its whole sign-off is sign-off 04
-([runs/signoff_04_final.rst](runs/signoff_04_final.rst)). Every check that sign-off judged on this layout passed in its first whole run except the run record, which failed only on its own stale pending row; a second run was killed for lack of memory while it built the fault benches, and a third was under way when this was written. `signoff run --release` has not been run.
+([runs/signoff_04_final.rst](runs/signoff_04_final.rst)). Its first whole run, with `--record`, failed only the run record on its own stale pending row; two more were stopped before their verdict (memory, end of session), and the fourth passed all 31 judged checks. `signoff run --release` has not been run yet.
 
 This round fixed two gate control faults that the bench now reaches (a stale list word after an in-list wrap, and a
 scan that never restarted when the gate was disabled between placing a change and its swap), timed the allowed
