@@ -671,14 +671,14 @@ Counters (all RO, wrapping):
 ====== ======================== ==========================================================================
 Offset Name                     Counts
 ====== ======================== ==========================================================================
-0x200  TX_FRAMES                frames sent complete (express, or all fragments of a preemptable frame)
+0x200  TX_FRAMES                frames sent complete (express, or all fragments of a preemptable frame), counted once their last byte is in the transmit FIFO
 0x204  TX_BYTES                 bytes of those frames from destination MAC to FCS, pad included
 0x208  TX_DROP_NO_ROOM          host frames dropped for lack of descriptor or blocks
 0x20C  TX_DROP_OVERSIZE         host frames longer than MAX_SDU
 0x210  TX_DROP_RUNT             host frames shorter than 14 bytes
 0x214  TX_DROP_FORMAT           host frames with a tkeep hole
 0x218  TX_DISCARD_QUEUED        queued frames discarded before selection (too long for the class's current MAX_SDU or longest window)
-0x21C  TX_ABORTED               frames cut by a reset of the transmit line side or of the core
+0x21C  TX_ABORTED               frames cut by a reset of the transmit line side or of the core, except those already counted in TX_FRAMES (see Resets)
 0x220  TX_FRAGMENTS             mPackets sent with SMD-S or SMD-C (aMACMergeFragCountTx)
 0x224  TX_HOLDS                 times the preemptable path was held (aMACMergeHoldCount)
 0x228  TX_VERIFY                verify mPackets sent
@@ -793,6 +793,10 @@ rst_bus_n   awready, wready, arready, bvalid and rvalid are 0 and irq is 0. A wr
 rst_tx_n    txd and tx_ctl of both ports are 0 and txc of both ports is held at 0. A frame on the wire is
             cut. The core side takes and discards the rest of the frame in progress (TX_ABORTED, no
             timestamp) and starts no new frame; queued frames wait and s_axis_tx still accepts frames.
+            Each cut frame counts once. The transmit FIFO of a port holds 16 bytes, and a frame counts in
+            TX_FRAMES and TX_BYTES as soon as its last byte is in it, so a frame cut in its FCS counts as
+            sent and not in TX_ABORTED. A frame cut with more than 17 bytes left to send (the FIFO and the
+            byte at the pins) counts in TX_ABORTED only.
 rst_rxa_n   port A receive stops; a frame being received is dropped (RX_ABORTED). After the release
             the port ignores the line until rx_ctl_a has shown idle, so a frame already in progress
             is never taken. Port B and port A transmit are unaffected.
