@@ -231,3 +231,19 @@ fails = "bench:run/test=errors"
 patch = "tests/cases/faults/verify_attempts_stuck.patch"
 command = "make verify-failure"
 says = "BENCH FAIL verify failure"
+
+[[fault]]
+patch = "tests/cases/faults/tx_bytes_without_pad.patch"
+fails = "bench:run/test=preempt"
+
+[[fault]]
+patch = "tests/cases/faults/tx_count_at_line_end.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/cases/faults/tx_aborted_also_sent.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/cases/faults/tx_count_at_last_data_byte.patch"
+fails = "bench:run/test=resets"
