@@ -24,9 +24,9 @@ The bench gained directed cases for every survivor of the last mutant draw that 
 rules it did not exercise, a gate latency assertion, an absolute timestamp origin check and a verify failure run
 (`make verify-failure`, about 3.3 ms of simulated time and 30 to 50 s of wall time, run in CI because it is too
 long for sign-off's bench runs). Each new check has a fault in sign-off's faults check. What stays open, each with
-its reason, is in [signoff/pending](signoff/pending): counter wrap is not exercised, three mutants of the last draw
-have no killing test (listed in the sign-off 04 record), the timestamp origin check leans on the bench's reading of
-when a time set loads, and the workload run transmits minimum frames only.
+its reason, is in [signoff/pending](signoff/pending): counter wrap is not exercised, two mutants of the last draw
+have no killing test and a third is caught only by a hand-planted copy so far (listed in the sign-off 04 record), the timestamp origin check leans on the bench's reading of
+when a time set loads, and the workload run transmits minimum frames only, so it never preempts on transmit under load.
 
 RTL freeze is declared at commit 550b191. Changes since, each with the report, review or failing test that gave
 its reason in its commit: register stages for the placed-timing target (register reads, the host stream and its
