@@ -81,6 +81,7 @@ Whole sign-off runs
 02  6_eco built from 550b191   18 (+3 stale)     +0.029           +0.109          signoff_02_final_layout.rst
 03  6_eco built from d8d6a76   25                +0.033           +0.076          signoff_03_timing_fixes.rst
 04  6_eco of layout run 20     30, then 31 PASS  +0.065           +0.079          signoff_04_final.rst
+05  6_eco of layout run 20     31 PASS, release  +0.065           +0.079          signoff_05_release.rst
 ==  =========================  ================  ===============  ==============  ==================================
 
 The per-lane RGMII tables of the second are in rgmii_lanes_550b191.rst, those of
@@ -88,4 +89,6 @@ the third in rgmii_lanes_d8d6a76.rst, those of the fourth in
 rgmii_lanes_run20.rst. Sign-off 04 is four whole runs on one layout: the first,
 with --record, failed only its record check on a stale pending row, the second
 and third gave no verdict (memory, end of session), and the fourth, on commit
-334317a, gave SIGNOFF PASS.
+334317a, gave SIGNOFF PASS. Sign-off 05 is the same layout with the transmit
+count cases in the bench: a whole run on faffe66 and the release run on
+e1cda55, both SIGNOFF PASS.

@@ -11,9 +11,9 @@ the gate lists and the stream table.
 
 ## Status
 
-The block is signed off: SIGNOFF PASS in a whole run on commit 334317a (sign-off 04). The layout is run 20 in [runs/](runs/): the netlist synthesized from the RTL of commit d2f49f1 (identical to
+The block is signed off: SIGNOFF PASS in a whole run on commit faffe66 and in `signoff run --release` on commit e1cda55 (sign-off 05, [runs/signoff_05_release.rst](runs/signoff_05_release.rst)), both on the layout of run 20. The layout is run 20 in [runs/](runs/): the netlist synthesized from the RTL of commit d2f49f1 (identical to
 the one from commit 570983d, as the later RTL change is an assertion) through the flow of commit 6896957. Its whole sign-off is sign-off 04
-([runs/signoff_04_final.rst](runs/signoff_04_final.rst)). Its first whole run, with `--record`, failed only the run record on its own stale pending row; two more were stopped before their verdict (memory, end of session), and the fourth passed all 31 judged checks. `signoff run --release` has not been run yet.
+([runs/signoff_04_final.rst](runs/signoff_04_final.rst)). Its first whole run, with `--record`, failed only the run record on its own stale pending row; two more were stopped before their verdict (memory, end of session), and the fourth passed all 31 judged checks. Sign-off 05 added the transmit count cases to the bench (frames of mixed lengths against TX_FRAMES, TX_BYTES and TX_FRAGMENTS, and a transmit line reset at three points of a frame against the count point that the interface document now states), with four more faults (41), and the mutant draw rose to 27 of 30 in all. Sign-off's DRC ran the main rules only (the kit's extra rules are not run above 10,000 cells, and density was not checked).
 
 This round fixed two gate control faults that the bench now reaches (a stale list word after an in-list wrap, and a
 scan that never restarted when the gate was disabled between placing a change and its swap), timed the allowed
@@ -25,7 +25,7 @@ rules it did not exercise, a gate latency assertion, an absolute timestamp origi
 (`make verify-failure`, about 3.3 ms of simulated time and 30 to 50 s of wall time, run in CI because it is too
 long for sign-off's bench runs). Each new check has a fault in sign-off's faults check. What stays open, each with
 its reason, is in [signoff/pending](signoff/pending): counter wrap is not exercised, two mutants of the last draw
-have no killing test and a third is caught only by a hand-planted copy so far (listed in the sign-off 04 record), the timestamp origin check leans on the bench's reading of
+have no killing test (listed in the sign-off 04 and 05 records), the timestamp origin check leans on the bench's reading of
 when a time set loads, and the workload run transmits minimum frames only, so it never preempts on transmit under load.
 
 RTL freeze is declared at commit 550b191. Changes since, each with the report, review or failing test that gave
@@ -36,7 +36,7 @@ control fixes, and the gate latency assertion (verification only).
 
 | Target (specification) | Measured | Where from |
 |---|---|---|
-| Clock 117.5 MHz (8.51 ns), func and shift, slow, typical and fast corners, 5% OCV | setup and hold met in both modes at every corner, worst setup +0.065 ns, worst hold +0.079 ns (both transmit lanes, clk_tx against TXC, slow corner) | sign-off 04, slack |
+| Clock 117.5 MHz (8.51 ns), func and shift, slow, typical and fast corners, 5% OCV | setup and hold met in both modes at every corner, worst setup +0.065 ns, worst hold +0.079 ns (both transmit lanes, clk_tx against TXC, slow corner) | sign-off 04 and 05, slack |
 | Placed WNS within 5% of the period (-0.43 ns), slow corner, func | -0.121 ns | layout run 20, place report |
 | RGMII transmit lanes within ±0.3 ns of TXC at both corners | all 40 transmit lane-edge rows pass, skew -210 to +122 ps at slow (window -250 to +150 ps, with the common-path credit) | layout run 20, our lane check; [runs/rgmii_lanes_run20.rst](runs/rgmii_lanes_run20.rst) |
 | RGMII receive lanes captured with positive setup and hold at both corners | at least +403 ps setup and +521 ps hold | layout run 20, our lane check |
