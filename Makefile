@@ -15,6 +15,9 @@ include tools/tools.mk
 -include mk/synth.mk
 -include mk/flow.mk
 -include mk/views.mk
+-include mk/lef.mk
+-include mk/scan_description.mk
+-include mk/integration.mk
 -include mk/checks.mk
 -include mk/ci.mk
 -include mk/signoff.mk

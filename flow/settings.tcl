@@ -214,3 +214,12 @@ set eco_clock_slew 0.18
 set eco_sram_clock_slew 0.45
 set eco_tap_tolerance 0.05
 set eco_tap_reach 80.0
+
+# Views stage
+# Corners of the hand-off views, as the ends of the cell and SRAM Liberty names.
+# The typical corner's wires take the platform's rules unscaled.
+set view_corners {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  typ {typ_1p20V_25C typ_1p20V_25C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}

@@ -7,7 +7,7 @@ set corner $::env(FLOW_CORNER)
 
 # One corner a session. With several corners loaded, every view would take
 # the slow corner's clock-to-output delays and hide hold misses at the top.
-lassign [dict get $corners $corner] cell_corner sram_corner
+lassign [dict get $view_corners $corner] cell_corner sram_corner
 read_liberty $cell_lib_dir/sg13g2_stdcell_$cell_corner.lib
 foreach master $sram_masters {
   read_liberty $sram_lib_dir/${master}_$sram_corner.lib

@@ -3,7 +3,7 @@
 SIGNOFF_OUT ?= $(BUILD)/signoff/tsn_controller
 SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff signoff-own signoff-shift-power
+.PHONY: signoff signoff-own signoff-shift-power signoff-extra-drc
 
 signoff: eco
 	python3 scripts/power_sources.py $(BUILD)/pnr/6_eco.def signoff/power_sources.toml
@@ -17,3 +17,7 @@ signoff-own: check-targets check-lanes check-capture check-scan check-xprop
 # Power and static IR drop in shift, on a workload that shifts random data through every chain
 signoff-shift-power:
 	signoff run signoff/tsn_controller_shift.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/shift_power
+
+# The kit's extra DRC rules on the hand-off layout, which the main run leaves out above 10,000 cells
+signoff-extra-drc:
+	signoff run signoff/tsn_controller_extra_drc.toml --only drc -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/extra_drc
