@@ -117,10 +117,20 @@ $(PNR_DIR)/rc_fast.rules: flow/rc_rules.py $(RC_BASE_RULES)
 	$(PYTHON_EXE) flow/rc_rules.py --base $(RC_BASE_RULES) --nominal $(KIT_RC_DIR)/ihp-sg13g2.nom.magic.rules \
 	  --corner $(KIT_RC_DIR)/ihp-sg13g2.min.magic.rules --out $@
 
+# The typical corner takes the platform's rules unscaled, through the same script.
+$(PNR_DIR)/rc_typ.rules: flow/rc_rules.py $(RC_BASE_RULES)
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/rc_rules.py --base $(RC_BASE_RULES) --nominal $(KIT_RC_DIR)/ihp-sg13g2.nom.magic.rules \
+	  --corner $(KIT_RC_DIR)/ihp-sg13g2.nom.magic.rules --out $@
+
 # Parasitics and timing view of a layout, one corner a session
 $(PNR_DIR)/%.slow.spef $(PNR_DIR)/%.slow.lib: $(PNR_DIR)/%.odb $(PNR_DIR)/views.sdc $(PNR_DIR)/rc_slow.rules flow/views.tcl
 	$(call run_stage,views,FLOW_STAGE=$* FLOW_CORNER=slow FLOW_VIEW_SDC=$(PNR_DIR)/views.sdc \
 	  FLOW_RC_RULES=$(PNR_DIR)/rc_slow.rules,views_$*_slow)
+
+$(PNR_DIR)/%.typ.spef $(PNR_DIR)/%.typ.lib: $(PNR_DIR)/%.odb $(PNR_DIR)/views.sdc $(PNR_DIR)/rc_typ.rules flow/views.tcl
+	$(call run_stage,views,FLOW_STAGE=$* FLOW_CORNER=typ FLOW_VIEW_SDC=$(PNR_DIR)/views.sdc \
+	  FLOW_RC_RULES=$(PNR_DIR)/rc_typ.rules,views_$*_typ)
 
 $(PNR_DIR)/%.fast.spef $(PNR_DIR)/%.fast.lib: $(PNR_DIR)/%.odb $(PNR_DIR)/views.sdc $(PNR_DIR)/rc_fast.rules flow/views.tcl
 	$(call run_stage,views,FLOW_STAGE=$* FLOW_CORNER=fast FLOW_VIEW_SDC=$(PNR_DIR)/views.sdc \
