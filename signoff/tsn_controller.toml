@@ -247,3 +247,10 @@ fails = "bench:run/test=resets"
 [[fault]]
 patch = "tests/cases/faults/tx_count_at_last_data_byte.patch"
 fails = "bench:run/test=resets"
+
+[[fault]]
+name = "scan_description_length"
+build = "python3 tests/cases/faults/scan_description_length.py build/views/tsn_controller_scan.txt"
+command = "make check-scan-description"
+says = "flops in the description"
+needs = ["build/pnr/6_eco.v", "build/pnr/scan_chains.txt", "build/views/tsn_controller_scan.txt"]
