@@ -252,5 +252,5 @@ fails = "bench:run/test=resets"
 name = "scan_description_length"
 build = "python3 tests/cases/faults/scan_description_length.py build/views/tsn_controller_scan.txt"
 command = "make check-scan-description"
-says = "flops in the description"
+says = "3229 flops in the description"
 needs = ["build/pnr/6_eco.v", "build/pnr/scan_chains.txt", "build/views/tsn_controller_scan.txt"]
