@@ -1,49 +1,108 @@
 # Hand-off views of the block, gathered from the final layout
 
 BUILD ?= build
+PYTHON ?= python3
 PNR_DIR ?= $(BUILD)/pnr
 FINAL_STAGE ?= 6_eco
 VIEWS_DIR ?= $(BUILD)/views
+CHECK_DIR ?= $(BUILD)/checks
+TIMING_MODEL_DIR ?= $(BUILD)/timing_model
+VIEW_CORNERS = slow typ fast
 
-VIEW_FILES = \
-  $(VIEWS_DIR)/$(TOP).gds \
+# Small views, committed in views/ and compared with fresh ones by sign-off
+VIEW_SMALL = \
   $(VIEWS_DIR)/$(TOP).lef \
-  $(VIEWS_DIR)/$(TOP).v \
-  $(VIEWS_DIR)/$(TOP)_slow.lib \
-  $(VIEWS_DIR)/$(TOP)_fast.lib \
-  $(VIEWS_DIR)/$(TOP)_slow.spef \
-  $(VIEWS_DIR)/$(TOP)_fast.spef \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) \
   $(VIEWS_DIR)/$(TOP)_func.sdc \
-  $(VIEWS_DIR)/$(TOP)_shift.sdc
+  $(VIEWS_DIR)/$(TOP)_shift.sdc \
+  $(VIEWS_DIR)/$(TOP)_chip_side.sdc \
+  $(VIEWS_DIR)/$(TOP)_scan.txt \
+  $(VIEWS_DIR)/rgmii_lanes.rst
 
-.PHONY: views
+# Large views, rebuilt and checksummed
+VIEW_LARGE = \
+  $(VIEWS_DIR)/$(TOP).gds \
+  $(VIEWS_DIR)/$(TOP).v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
 
-views: $(VIEW_FILES)
-	@cd $(VIEWS_DIR) && sha256sum $(notdir $(VIEW_FILES)) > SHA256SUMS
+.PHONY: views views-commit check-model check-model-ports
+
+views: $(VIEW_SMALL) $(VIEW_LARGE)
+	@cd $(VIEWS_DIR) && sha256sum $(notdir $(VIEW_LARGE)) > SHA256SUMS
+	@cat $(VIEWS_DIR)/SHA256SUMS
 	@echo "views of $(FINAL_STAGE) in $(VIEWS_DIR)"
+
+# Copies the small views into views/ for a release commit
+views-commit: $(VIEW_SMALL)
+	@mkdir -p views
+	cp $(VIEW_SMALL) views/
 
 $(VIEWS_DIR)/$(TOP).gds: $(PNR_DIR)/$(FINAL_STAGE).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The abstract is written together with the database.
-$(VIEWS_DIR)/$(TOP).lef: $(PNR_DIR)/$(FINAL_STAGE).odb
-	@mkdir -p $(@D)
-	cp $(PNR_DIR)/$(FINAL_STAGE).lef $@
-
 $(VIEWS_DIR)/$(TOP).v: $(PNR_DIR)/$(FINAL_STAGE).odb
 	@mkdir -p $(@D)
-	cp $(PNR_DIR)/$(FINAL_STAGE).v $@
-
-$(VIEWS_DIR)/$(TOP)_%.lib: $(PNR_DIR)/$(FINAL_STAGE).%.lib
-	@mkdir -p $(@D)
-	cp $< $@
+	sed '1s|^// generated-by: .*|// Netlist of $(TOP), written by make views from the $(FINAL_STAGE) layout|' \
+	  $(PNR_DIR)/$(FINAL_STAGE).v > $@
 
 $(VIEWS_DIR)/$(TOP)_%.spef: $(PNR_DIR)/$(FINAL_STAGE).%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Constraints by mode, as sign-off reads them
+# The timing models say where they come from in place of the router's own first line.
+$(VIEWS_DIR)/$(TOP)_%.lib: $(PNR_DIR)/$(FINAL_STAGE).%.lib
+	@mkdir -p $(@D)
+	sed '1s|^/\* generated-by: .*\*/$$|/* Timing model of $(TOP) at the $* corner, written by make views (flow/views.tcl) from the $(FINAL_STAGE) layout */|' \
+	  $< > $@
+	@head -1 $@ | grep -q 'make views' || { echo "FAIL $@ kept its first line"; exit 1; }
+
+# Constraints by mode, as sign-off reads them, and those of the chip around the timing model
 $(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Per-lane tables at both corners, from our own timing reports
+$(VIEWS_DIR)/rgmii_lanes.rst: $(CHECK_DIR)/targets_slow.txt $(CHECK_DIR)/targets_fast.txt scripts/checks/report_targets.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/checks/report_targets.py lanes $(CHECK_DIR)/targets_slow.txt $(CHECK_DIR)/targets_fast.txt \
+	  --table $@
+
+$(CHECK_DIR)/targets_slow.txt $(CHECK_DIR)/targets_fast.txt:
+	$(MAKE) --no-print-directory check-timing-reports
+
+# Timing model check
+# The model of each corner is timed alone in a chip-side wrapper and compared with the flat per-lane tables.
+$(TIMING_MODEL_DIR)/wrapper.v: $(VIEWS_DIR)/$(TOP)_slow.lib scripts/checks/model_wrapper.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/checks/model_wrapper.py --liberty $< --out $@
+
+$(TIMING_MODEL_DIR)/insertion.txt: $(CHECK_DIR)/targets_slow.txt $(CHECK_DIR)/targets_fast.txt scripts/checks/model_check.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/checks/model_check.py insertion --slow $(CHECK_DIR)/targets_slow.txt \
+	  --fast $(CHECK_DIR)/targets_fast.txt > $@
+
+# $(call model_session,CORNER,CELL_CORNER,MODEL_OR_EMPTY,OUT)
+define model_session
+	rm -f $(4)
+	CHECK_CORNER=$(1) CHECK_CELL_CORNER=$(2) CHECK_WRAPPER=$(TIMING_MODEL_DIR)/wrapper.v \
+	  CHECK_INSERTION="$$(sed -n 's/^$(1) //p' $(TIMING_MODEL_DIR)/insertion.txt)" \
+	  $(if $(3),CHECK_MODEL=$(3) CHECK_SDC=constraints/chip_side.sdc,CHECK_DB=$(CHECK_DB) \
+	  CHECK_SPEF=$(PNR_DIR)/$(FINAL_STAGE).$(1).spef CHECK_SDC=$(CHECK_SDC)) CHECK_OUT=$(4) \
+	  timeout $(CHECK_TIMEOUT) taskset -c $(CHECK_CPUS) $(TIMER) scripts/checks/model_timing.tcl > $(4:.txt=.log) 2>&1 \
+	  || { tail -n 5 $(4:.txt=.log); echo "FAIL the timer stopped on $(4)"; exit 1; }
+endef
+
+check-model: $(TIMING_MODEL_DIR)/wrapper.v $(TIMING_MODEL_DIR)/insertion.txt $(VIEWS_DIR)/rgmii_lanes.rst \
+  $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib
+	$(call model_session,slow,slow_1p08V_125C,$(VIEWS_DIR)/$(TOP)_slow.lib,$(TIMING_MODEL_DIR)/model_slow.txt)
+	$(call model_session,fast,fast_1p32V_m40C,$(VIEWS_DIR)/$(TOP)_fast.lib,$(TIMING_MODEL_DIR)/model_fast.txt)
+	$(PYTHON) scripts/checks/model_check.py lanes --slow $(TIMING_MODEL_DIR)/model_slow.txt \
+	  --fast $(TIMING_MODEL_DIR)/model_fast.txt --table $(VIEWS_DIR)/rgmii_lanes.rst
+
+# The worst host stream and AXI4-Lite paths, model against the flat layout
+check-model-ports: check-model
+	$(call model_session,slow,slow_1p08V_125C,,$(TIMING_MODEL_DIR)/flat_slow.txt)
+	$(call model_session,fast,fast_1p32V_m40C,,$(TIMING_MODEL_DIR)/flat_fast.txt)
+	$(PYTHON) scripts/checks/model_check.py ports --slow $(TIMING_MODEL_DIR)/model_slow.txt \
+	  --fast $(TIMING_MODEL_DIR)/model_fast.txt --flat-slow $(TIMING_MODEL_DIR)/flat_slow.txt --flat-fast $(TIMING_MODEL_DIR)/flat_fast.txt

@@ -162,11 +162,35 @@ def check_ports(arguments):
     return failures == 0
 
 
+def insertion(arguments):
+    """Mean early and late rise arrival at the register clock pins of each clock, per corner, from our timing reports."""
+    for corner, path in (("slow", arguments.slow), ("fast", arguments.fast)):
+        means = {}
+        try:
+            with open(path) as handle:
+                lines = handle.read().splitlines()
+        except OSError as error:
+            raise CheckError(f"cannot read {path}: {error.strerror}")
+        for line in lines:
+            words = line.split()
+            if words and words[0] == "sink" and words[2] == "register":
+                if len(words) != 9:
+                    raise CheckError(f"{path}: unparsed sink line '{line[:80]}'")
+                late_rise, _, early_rise, _ = (float(word) for word in words[5:9])
+                means.setdefault(words[1], []).append((early_rise, late_rise))
+        for clock in ("clk_core", "clk_bus"):
+            if clock not in means:
+                raise CheckError(f"{path} has no register of {clock}")
+        print(corner, " ".join(f"{clock} {sum(early for early, _ in pins) / len(pins):.4f} "
+                               f"{sum(late for _, late in pins) / len(pins):.4f}"
+                               for clock, pins in sorted(means.items())))
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("what", choices=("lanes", "ports"))
-    parser.add_argument("--slow", required=True, help="model report, slow corner")
-    parser.add_argument("--fast", required=True, help="model report, fast corner")
+    parser.add_argument("what", choices=("lanes", "ports", "insertion"))
+    parser.add_argument("--slow", required=True, help="model report, or our timing report for insertion")
+    parser.add_argument("--fast", required=True, help="model report, or our timing report for insertion")
     parser.add_argument("--table", help="flat per-lane tables")
     parser.add_argument("--flat-slow")
     parser.add_argument("--flat-fast")
@@ -175,6 +199,9 @@ def main():
     parser.add_argument("--verbose", action="store_true")
     arguments = parser.parse_args()
     try:
+        if arguments.what == "insertion":
+            insertion(arguments)
+            return
         if arguments.what == "lanes":
             if not arguments.table:
                 raise CheckError("no per-lane tables given")
