@@ -247,3 +247,10 @@ fails = "bench:run/test=resets"
 [[fault]]
 patch = "tests/cases/faults/tx_count_at_last_data_byte.patch"
 fails = "bench:run/test=resets"
+
+[[fault]]
+name = "lef_pin_moved"
+build = "python3 tests/cases/faults/lef_pin_moved.py build/views/tsn_controller.lef"
+command = "make check-lef"
+says = "FAIL signal pins"
+needs = ["build/pnr/6_eco.def"]
