@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
-"""Blockages of the block's abstract: each blocked layer is covered over the
-whole die apart from the pins on it. Signal pins keep a gap of the clearance
-given for their layer, supply straps are left open to exactly their shape."""
+"""Opens the abstract's blockages at the pins of each blocked layer."""
 
 import argparse
 import re
@@ -117,6 +115,9 @@ def main():
 
     body = ["  OBS"]
     for layer in obs_layers:
+        if layer not in clearance and any(pin["use"] == "SIGNAL" and shape[0] == layer
+                                          for pin in pins for shape in pin["shapes"]):
+            sys.exit(f"abstract: no clearance given for pin layer {layer}")
         holes = []
         for pin in pins:
             grow = clearance.get(layer, 0) if pin["use"] == "SIGNAL" else 0
@@ -124,9 +125,6 @@ def main():
                 if pin_layer == layer:
                     holes.append((max(die[0], left - grow), max(die[1], bottom - grow),
                                   min(die[2], right + grow), min(die[3], top + grow)))
-        if holes and layer not in clearance and any(pin["use"] == "SIGNAL" for pin in pins
-                                                    for shape in pin["shapes"] if shape[0] == layer):
-            sys.exit(f"abstract: no clearance given for pin layer {layer}")
         body.append(f"    LAYER {layer} ;")
         for rect in uncovered(die, holes):
             body.append("     RECT  " + " ".join(microns(v) for v in rect) + " ;")

@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
-"""Compares the block's abstract (LEF) with its layout (DEF): die, pins and
-supply straps, and the blockages that must cover every layer up to TopMetal1
-apart from the pin access. Prints one line a check and PASS or FAIL last."""
+"""Compares the block's abstract (LEF) with its layout (DEF)."""
 
 import argparse
 import re
@@ -59,7 +57,7 @@ def box(x0, y0, x1, y1):
     return (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
 
 
-def read_lef(path, scale=1000):
+def read_lef(path, scale):
     """Macro of the abstract: size, foreign, class, pins and blockages, in DEF units."""
     macro = {"name": None, "size": None, "foreign": None, "class": None, "origin": (0, 0),
              "pins": {}, "obs": {}, "end_library": False}
@@ -78,7 +76,7 @@ def read_lef(path, scale=1000):
             if kind == "units":
                 stack.append("UNITS")
             elif kind == "database":
-                scale = int(match.group(1))
+                continue
             elif kind == "macro":
                 macro["name"] = match.group(1)
                 stack.append("MACRO")
@@ -373,6 +371,13 @@ def same_boxes(first, second, tolerance):
     return True
 
 
+def same_shapes(first, second, tolerance):
+    """True when two lists of (layer, box) hold the same shapes, each within tolerance."""
+    layers = {layer for layer, item in first} | {layer for layer, item in second}
+    return all(same_boxes([item for name, item in first if name == layer],
+                          [item for name, item in second if name == layer], tolerance) for layer in layers)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True)
@@ -475,13 +480,6 @@ def main():
     passed = all(results)
     print(f"{'PASS' if passed else 'FAIL'} lef_vs_def: {sum(results)} of {len(results)} checks pass")
     return 0 if passed else 1
-
-
-def same_shapes(first, second, tolerance):
-    """True when two lists of (layer, box) hold the same shapes, each within tolerance."""
-    layers = {layer for layer, item in first} | {layer for layer, item in second}
-    return all(same_boxes([item for name, item in first if name == layer],
-                          [item for name, item in second if name == layer], tolerance) for layer in layers)
 
 
 if __name__ == "__main__":
