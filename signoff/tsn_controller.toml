@@ -254,3 +254,10 @@ build = "python3 tests/cases/faults/scan_description_length.py build/views/tsn_c
 command = "make check-scan-description"
 says = "3229 flops in the description"
 needs = ["build/pnr/6_eco.v", "build/pnr/scan_chains.txt", "build/views/tsn_controller_scan.txt"]
+
+[[fault]]
+name = "lef_pin_moved"
+build = "python3 tests/cases/faults/lef_pin_moved.py build/views/tsn_controller.lef"
+command = "make check-lef"
+says = "FAIL signal pins"
+needs = ["build/pnr/6_eco.def"]
