@@ -247,3 +247,10 @@ fails = "bench:run/test=resets"
 [[fault]]
 patch = "tests/cases/faults/tx_count_at_last_data_byte.patch"
 fails = "bench:run/test=resets"
+
+[[fault]]
+name = "stale_pin_table"
+build = "python3 tests/cases/faults/stale_pin_table.py doc/generated/pins.rst"
+command = "make check-integration-tables"
+says = "FAIL doc/generated/pins.rst differs from a fresh table"
+needs = ["build/pnr/6_eco.def", "build/checks/targets_slow.txt", "build/checks/targets_fast.txt"]
