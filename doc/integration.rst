@@ -3,9 +3,29 @@ tsn_controller integration notes
 
 ``tsn_controller`` is delivered as one flat hard block with GDS, LEF, a
 Liberty model that carries the RGMII port timing, the netlist, SPEF and an SDC
-for each mode. This note lists what the chip must provide around it. Port
-meanings are in the interface document and the internal design in the
-specification.
+for each mode. The views are those of the released layout, the ECO round
+(stage 6_eco) of layout run 20, which sign-off 04 and sign-off 05 passed. This
+note lists what the chip must provide around the block. Port meanings are in
+the interface document and the internal design in the specification.
+
+The pin and clock tables below are generated from that layout and from our own
+timing reports on it by ``make integration-tables``, which writes them into
+the views folder. ``make check-integration-tables`` compares the copies
+included here with fresh ones and fails on any difference.
+
+Outline and pins
+----------------
+
+The die is 3,068.16 x 2,199.96 um (6.75 mm²), with the origin at its
+south-west corner. Signal pins are on Metal2 at the north and south edges only.
+The north edge holds the host streams, the AXI4-Lite port, irq and the clock
+and reset pins of clk_core and clk_bus, with scan_clk beside clk_core because
+both feed the core clock mux there. The south edge holds both RGMII ports in
+pad order with clk_tx and rst_tx_n between them, then the receive resets and
+the test pins. That order must match the pad ring. VDD and VSS are pins on
+the block's vertical TopMetal1 straps (see Power below) and are not listed.
+
+.. include:: generated/pins.rst
 
 Clocks
 ------
@@ -13,44 +33,58 @@ Clocks
 ========= ============================== ===============================================================
 Port      Source on the chip             What the block assumes
 ========= ============================== ===============================================================
-clk_core  chip clock pad, 117.5 MHz      insertion delay inside the block about 2.7 ns
+clk_core  chip clock pad, 117.5 MHz      insertion delay inside the block as in the table below
 clk_bus   chip divider from clk_core,    rising edges together with every second clk_core rising edge at
-          58.75 MHz                      the ports, within 0.1 ns; all bus to core paths are timed
+          58.75 MHz                      the ports, within 0.1 ns either way
 clk_tx    25 MHz reference pad           50% duty cycle, asynchronous to the other clocks
 rxc_a     PHY A, 25 MHz ±100 ppm         asynchronous to every other clock
 rxc_b     PHY B, 25 MHz ±100 ppm         asynchronous to every other clock
-scan_clk  tester, 25 MHz                 shift mode only
+scan_clk  tester, 25 MHz                 shift and capture only
 ========= ============================== ===============================================================
 
-The SDC defines clk_bus at its own port with the same phase as clk_core.
-clk_bus and clk_core share no clock path inside the block, so any offset
-between their edges at the ports comes straight out of the hold margin of the
-bus to core paths. The divider should therefore sit close to the block's north
-edge and both nets should be balanced to the ports.
+The insertion delays inside the block, measured on layout run 20 at both
+corners, are the following. The port constraints of the host streams and the
+AXI4-Lite port place the chip's registers at the mean arrival of the block's
+registers on the same clock, so the chip's tree should reach its sinks near
+that mean.
 
-TXC of both ports is forwarded from clk_tx inside the block. The PHYs must run
-with their RGMII internal delay enabled in both directions, since the block
-sends data edge-aligned with TXC and expects receive data centred by the PHY.
-The pad ring and package must keep within 200 ps of the RGMII allowance of
-±500 ps, which leaves the block ±300 ps at its ports.
+.. include:: generated/clocks.rst
 
-Modes and scan
---------------
+clk_bus phase. The SDC defines clk_bus at its own port with the same phase as
+clk_core, and the two clocks share no clock path inside the block. Any offset
+between their edges at the ports therefore moves the bus to core and core to
+bus paths directly. The chip must deliver every clk_bus rising edge within
+0.1 ns of the matching clk_core rising edge at the block's ports. The block
+was timed with exactly that offset in both directions, and the margins quoted
+above (hold +0.309 ns, setup +0.457 ns, sign-off 04 on layout run 20) are what
+remains after it. The divider should sit close to the north edge, with both
+nets balanced to the ports.
 
-In functional mode test_mode and scan_en are 0. In shift mode both are 1 and a
-clock mux at the root of each functional domain selects scan_clk, so all eight
-chains shift at 25 MHz on one clock. Capture for stuck-at patterns uses
-scan_clk with test_mode 1 and scan_en 0. The block is signed off in functional
-and shift modes. Capture is timed by our own capture-mode report (make
-check-capture, scan_clk at 40 ns, both corners), outside sign-off, and the
-chip's test timing should still confirm hold in capture at the chip's clock
-skews.
+TXC of both ports is forwarded from clk_tx inside the block. Its duty cycle at
+the port is 49.4 to 51.0% at the slow corner and 49.7 to 50.4% at the fast
+corner (layout run 20, our target check).
 
-The nine SRAM macros are not reachable by scan. Their BIST inputs are tied off
-inside the block and A_DLY and B_DLY are tied to 1. The gate lists and the
-stream table can be written and read back through the AXI4-Lite windows, and
-the transmit and receive buffers are exercised only by frame traffic, for
-example with the PHY in loopback.
+RGMII timing
+------------
+
+The PHYs must run with their RGMII internal delay enabled in both directions,
+because the block sends data edge-aligned with TXC and expects receive data
+centred by the PHY. The RGMII allowance of ±500 ps between data and clock is
+split as follows.
+
+======================= ============ ==========================================================
+Share                   Budget       Held by
+======================= ============ ==========================================================
+the block, at its pins  ±300 ps      the block's own timing, in every view
+pad ring and package    200 ps       the chip, which must keep every lane within this share
+======================= ============ ==========================================================
+
+On layout run 20 every transmit lane changes between -210 and +122 ps of its
+TXC edge at the slow corner, inside a window of -250 to +150 ps that is ±300
+ps less the clock uncertainty of the constraints. The receive capture flops
+keep at least +403 ps of setup and +521 ps of hold at both corners. Both
+results come from our lane check on layout run 20. The per-lane tables are in
+the run record of the RGMII lanes on that layout.
 
 Resets
 ------
@@ -58,19 +92,29 @@ Resets
 Each of the five domains has its own active-low reset port, and each may be
 reset alone. In functional mode a reset is synchronized into its domain for
 assertion as well as release, so the domain's clock must run while the reset is
-low. The minimum low times are in the interface document (32 clk_core, 8
-clk_bus, 8 clk_tx, 8 rxc cycles). A PHY that stops RXC while in reset must be
-released before rst_rxa_n or rst_rxb_n is released, or the receive domain must
-be reset again once RXC runs.
+low. A reset port must stay low for at least the following (from the interface
+document, Resets).
+
+=========== ======================== ==================================
+Reset       Minimum low time         In the other clocks it must clear
+=========== ======================== ==================================
+rst_core_n  32 clk_core (272 ns)     16 clk_bus, 7 clk_tx and rxc
+rst_bus_n   8 clk_bus (136 ns)       16 clk_core
+rst_tx_n    8 clk_tx (320 ns)        38 clk_core
+rst_rxa_n   8 rxc_a (320 ns)         38 clk_core
+rst_rxb_n   8 rxc_b (320 ns)         38 clk_core
+=========== ======================== ==================================
 
 At power-on we expect all five resets to be asserted together and held until
-every clock has run for its minimum; they may then be released in any order.
+every clock has run for its minimum. They may then be released in any order.
 No port takes a transfer while the logic behind it is in reset, and every port
 is ready within 8 cycles of its clock after the last reset behind it is
 released.
 
-In shift mode the reset ports act directly on their domains and must be held
-high.
+A PHY that stops RXC while in reset must be released before rst_rxa_n or
+rst_rxb_n is released, or the receive domain must be reset again once RXC
+runs. In shift mode the reset ports act directly on their domains and must be
+held high.
 
 The reset synchronizers have no reset of their own. In silicon and in a
 four-state simulation the domain resets are level-sensitive, so holding the
@@ -80,37 +124,112 @@ resets, and clock-gated registers with a non-zero reset value then never take
 it. A chip-level testbench in a two-state simulator must start the reset ports
 high and pull them low with the clocks running, as our testbench does.
 
-Pins
-----
+Scan and test pins
+------------------
 
-The die is 3,069 x 2,200 um. Pins are on two edges only:
+================ ===== ==================================================================
+Pin              Dir   Use
+================ ===== ==================================================================
+test_mode        in    0 in functional mode, 1 in shift and capture
+scan_en          in    0 in functional mode and capture, 1 in shift
+scan_clk         in    scan clock, 25 MHz in shift, 40 ns period in capture
+scan_in[7:0]     in    chain inputs, ignored in functional mode
+scan_out[7:0]    out   chain outputs
+================ ===== ==================================================================
 
-* North, between the two macro columns (x about 739 to 2,330 um): the host
-  streams, the AXI4-Lite port, irq, clk_core, scan_clk, rst_core_n, clk_bus
-  and rst_bus_n. scan_clk sits beside clk_core, because both feed the core
-  clock mux there. The DMA is expected beside this edge (3.4 ns of the cycle on
-  each side of the host streams) and the AXI4-Lite bridge across the die (9.4
-  ns).
-* South, from x about 1,349 um: both RGMII ports in pad order with clk_tx
-  between them, then rst_rxa_n, rst_rxb_n and the other test pins (scan_en,
-  test_mode, scan_in, scan_out). The order is given in the specification and
-  must match the pad ring.
+In shift mode a clock mux at the root of each functional domain selects
+scan_clk, so all eight chains shift at 25 MHz on one clock. The chains of
+layout run 20 hold 3,225 to 3,230 flops each (the layout's scan chain list).
+Capture for stuck-at patterns uses scan_clk with test_mode 1 and scan_en 0.
 
-East and west edges carry no pins.
+The block is signed off in functional and shift modes. Capture is timed by our
+own capture check (``make check-capture``, scan_clk at 40 ns, both corners),
+outside sign-off. On layout run 20 it gives a worst setup slack of +3.351 ns
+(slow) and a worst hold slack of +0.070 ns (fast). The chip's test timing
+should still confirm hold in capture at the chip's own clock skews.
+
+SRAMs and their BIST pins
+-------------------------
+
+The nine SRAM macros are of three kit types, each behind its own RTL wrapper.
+
+================================= ======================== =================================================
+Macro                             Wrapper                  Instances
+================================= ======================== =================================================
+RM_IHPSG13_2P_512x32_c2_bm_bist   sram_2p_512x32           receive buffer, express and preemptable transmit
+                                                           buffers of each port (six)
+RM_IHPSG13_1P_256x32_c2_bm_bist   sram_1p_256x32           gate list of each port (two)
+RM_IHPSG13_1P_512x64_c2_bm_bist   sram_1p_512x64           stream table (one)
+================================= ======================== =================================================
+
+The macros' built-in self-test is not used. Every wrapper ties the BIST inputs
+of each macro port to 0 (A_BIST_EN and B_BIST_EN, which keep the functional
+inputs selected, and the BIST clock, enables, address, data and bit mask), and
+ties A_DLY and B_DLY to 1 as the macro datasheet asks. No BIST pin reaches the
+block's ports. The macros are not on scan either. The gate lists and the
+stream table can be written and read back through the AXI4-Lite windows, and
+the transmit and receive buffers are exercised only by frame traffic, for
+example with the PHY in loopback.
 
 Power
 -----
 
 The block routes signals on Metal1 to Metal5 and builds its grid on Metal1
 rails, horizontal Metal5 straps and vertical TopMetal1 straps. TopMetal2 over
-the block belongs to the chip.
+the block belongs to the chip. VDD and VSS each have 40 vertical TopMetal1
+straps across the die, which are the block's supply pins.
 
-The block's power analysis assumes a chip TopMetal2 grid of horizontal VDD and
-VSS strap pairs every 200 um that connects to every block TopMetal1 strap it
-crosses. Those crossings are the supply points of the block's analysis. A
-coarser chip grid needs a new IR analysis of the block.
+The block's IR analysis rests on one assumption about the chip. A chip
+TopMetal2 grid of horizontal VDD and VSS straps every 200 um connects to every
+TopMetal1 strap of the block that it crosses. The analysis feeds the block at
+those crossings, 440 points per net at y about 111 um and every 200 um above
+it (the supply points are written from the routed DEF by the project's supply
+point script). The supply is the kit's nominal 1.2 V core supply. With those
+feed points sign-off 04 found a static IR drop of 0.097% (1.16 mV) on the
+functional workload, and the shift workload gave 0.038% (0.46 mV) on layout
+run 20, both against a limit of 3% per rail. A coarser or partly connected
+chip grid needs a new IR analysis of the block.
 
-The static IR drop limit of the block is 3% of the supply per rail, from those
-TopMetal2 connection points to every cell inside the block. The drop in the
-chip's grid and package up to those points adds to it and must be held within
-the chip's own share of its budget.
+The 3% limit covers the drop from those TopMetal2 connection points to every
+cell inside the block. The drop in the chip's grid and package up to those
+points adds to it and must be held within the chip's own share of its budget.
+
+What was not checked or not signed off
+--------------------------------------
+
+Sign-off passed every check it judged on layout run 20 (sign-off 04 and the
+release run of sign-off 05). The following were not run, not judged by
+sign-off, or are known to be open.
+
+========================================= ==============================================================================
+Item                                      Status and reason
+========================================= ==============================================================================
+SRAM contents in DRC and LVS              The three SRAM types are black boxes to DRC and LVS, which check only the
+                                          kit's abstract views of them.
+DRC extra rules                           Sign-off does not run the kit's extra rules on a block of over 10,000 cells,
+                                          so the release run checked the main rules only. They are run separately
+                                          (``make signoff-extra-drc``) and are not part of the sign-off verdict.
+Density                                   Density was not checked. The chip's fill and density check must cover the
+                                          block.
+Capture-mode timing                       Timed by our own capture check only, not by sign-off (see Scan and test pins).
+Counter wrap                              Not exercised. The counters cannot be preloaded, so a wrap takes 2^32 events.
+Testbench run time                        The twelve testbench runs took 86 s in sign-off 05, over sign-off's 40 s
+                                          budget, which sign-off only notes.
+Verify failure run                        The 802.3br verify failure after three unanswered verify mPackets needs 3.3 ms
+                                          of simulation and runs in CI (``make verify-failure``), not in sign-off, so
+                                          the verify attempt count mutant survives there.
+Mutant survivors                          Two MAC-side survivors of the last draw have no killing test (mac_rx
+                                          packet_error on a flush or cut, rx_writer's job pop while the walker is
+                                          busy). Sign-off 05 lists these and the other survivors with their reasons.
+Timestamp origin                          The check of the stamp after a time set rests on the testbench's reading of
+                                          the cycle in which TIME_CTRL.set loads, which the documents give only as within
+                                          4 cycles.
+Slow RXC case                             The receive case at -100 ppm is seen to fail only by a testbench fault. No
+                                          design fault shows at a slow RXC alone.
+Workload transmit lengths                 The workload run transmits minimum frames only, so it never preempts a frame
+                                          on transmit under load. Other lengths are checked by directed runs.
+Meter reference vectors                   The meter model's vectors are not used. The metering check compares against
+                                          a band of green and yellow counts instead.
+Insertion delays of the asynchronous      Our timing report lists only the RGMII flops of clk_tx, rxc_a and rxc_b, so
+domains                                   the table above gives no figure for their other registers.
+========================================= ==============================================================================
