@@ -261,3 +261,10 @@ build = "python3 tests/cases/faults/lef_pin_moved.py build/views/tsn_controller.
 command = "make check-lef"
 says = "FAIL signal pins"
 needs = ["build/pnr/6_eco.def"]
+
+[[fault]]
+name = "stale_pin_table"
+build = "python3 tests/cases/faults/stale_pin_table.py doc/generated/pins.rst"
+command = "make check-integration-tables"
+says = "FAIL doc/generated/pins.rst differs from a fresh table"
+needs = ["build/pnr/6_eco.def", "build/checks/targets_slow.txt", "build/checks/targets_fast.txt"]
