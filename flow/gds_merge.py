@@ -70,6 +70,8 @@ def main():
 
     # Only the top and what it holds is written, not the unused cells of the kit's files.
     save = db.SaveLayoutOptions()
+    # No time stamps, so that the same layout always streams to the same bytes
+    save.gds2_write_timestamps = False
     save.format = "GDS2"
     save.select_cell(top.cell_index())
     layout.write(arguments.out, save)

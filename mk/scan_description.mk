@@ -15,8 +15,9 @@ $(VIEWS_DIR)/$(TOP)_scan.txt: $(PNR_DIR)/$(FINAL_STAGE).v scripts/views/scan_des
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/views/scan_description.py --netlist $< --out $@
 
-# Compared with a fresh flush run of the same netlist
-check-scan-description: check-scan $(SCAN_DESCRIPTION)
+# Compared with a fresh flush run of the same netlist. The description is read as it is and never rebuilt here, so
+# an edited one is judged as edited.
+check-scan-description: check-scan
 	@for file in $(SCAN_DESCRIPTION) $(CHECK_DIR)/scan/plan.txt $(CHECK_DIR)/scan/shift.log $(CHECK_CHAINS); do \
 	  if [ ! -s "$$file" ]; then echo "FAIL missing input $$file"; exit 1; fi; \
 	done

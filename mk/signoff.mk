@@ -2,17 +2,20 @@
 
 SIGNOFF_OUT ?= $(BUILD)/signoff/tsn_controller
 SIGNOFF_JOBS ?= 8
+# --release for a release run
+SIGNOFF_OPTIONS ?=
 
 .PHONY: signoff signoff-own signoff-shift-power signoff-extra-drc
 
-signoff: eco
+signoff: eco views
 	python3 scripts/power_sources.py $(BUILD)/pnr/6_eco.def signoff/power_sources.toml
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT); status=$$?; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
 
 # Our own checks of the targets that the sign-off command does not measure
-signoff-own: check-targets check-lanes check-capture check-scan check-xprop
+signoff-own: check-targets check-lanes check-capture check-scan check-xprop check-lef check-model \
+  check-scan-description check-integration-tables
 
 # Power and static IR drop in shift, on a workload that shifts random data through every chain
 signoff-shift-power:

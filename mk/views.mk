@@ -72,15 +72,10 @@ $(CHECK_DIR)/targets_slow.txt $(CHECK_DIR)/targets_fast.txt:
 	$(MAKE) --no-print-directory check-timing-reports
 
 # Timing model check
-# The model of each corner is timed alone in a chip-side wrapper and compared with the flat per-lane tables.
-$(TIMING_MODEL_DIR)/wrapper.v: $(VIEWS_DIR)/$(TOP)_slow.lib scripts/checks/model_wrapper.py
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/checks/model_wrapper.py --liberty $< --out $@
-
-$(TIMING_MODEL_DIR)/insertion.txt: $(CHECK_DIR)/targets_slow.txt $(CHECK_DIR)/targets_fast.txt scripts/checks/model_check.py
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/checks/model_check.py insertion --slow $(CHECK_DIR)/targets_slow.txt \
-	  --fast $(CHECK_DIR)/targets_fast.txt > $@
+# The model of each corner is timed alone in a chip-side wrapper and compared with the flat per-lane tables. The
+# check reads the views as they are and never rebuilds them, so an edited model is judged as edited.
+MODEL_INPUTS = $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib $(VIEWS_DIR)/rgmii_lanes.rst \
+  $(CHECK_DIR)/targets_slow.txt $(CHECK_DIR)/targets_fast.txt
 
 # $(call model_session,CORNER,CELL_CORNER,MODEL_OR_EMPTY,OUT)
 define model_session
@@ -93,8 +88,12 @@ define model_session
 	  || { tail -n 5 $(4:.txt=.log); echo "FAIL the timer stopped on $(4)"; exit 1; }
 endef
 
-check-model: $(TIMING_MODEL_DIR)/wrapper.v $(TIMING_MODEL_DIR)/insertion.txt $(VIEWS_DIR)/rgmii_lanes.rst \
-  $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib
+check-model:
+	$(call require,$(MODEL_INPUTS))
+	@mkdir -p $(TIMING_MODEL_DIR)
+	$(PYTHON) scripts/checks/model_wrapper.py --liberty $(VIEWS_DIR)/$(TOP)_slow.lib --out $(TIMING_MODEL_DIR)/wrapper.v
+	$(PYTHON) scripts/checks/model_check.py insertion --slow $(CHECK_DIR)/targets_slow.txt \
+	  --fast $(CHECK_DIR)/targets_fast.txt > $(TIMING_MODEL_DIR)/insertion.txt
 	$(call model_session,slow,slow_1p08V_125C,$(VIEWS_DIR)/$(TOP)_slow.lib,$(TIMING_MODEL_DIR)/model_slow.txt)
 	$(call model_session,fast,fast_1p32V_m40C,$(VIEWS_DIR)/$(TOP)_fast.lib,$(TIMING_MODEL_DIR)/model_fast.txt)
 	$(PYTHON) scripts/checks/model_check.py lanes --slow $(TIMING_MODEL_DIR)/model_slow.txt \
@@ -102,7 +101,9 @@ check-model: $(TIMING_MODEL_DIR)/wrapper.v $(TIMING_MODEL_DIR)/insertion.txt $(V
 
 # The worst host stream and AXI4-Lite paths, model against the flat layout
 check-model-ports: check-model
+	$(call require,$(CHECK_DB) $(PNR_DIR)/$(FINAL_STAGE).slow.spef $(PNR_DIR)/$(FINAL_STAGE).fast.spef)
 	$(call model_session,slow,slow_1p08V_125C,,$(TIMING_MODEL_DIR)/flat_slow.txt)
 	$(call model_session,fast,fast_1p32V_m40C,,$(TIMING_MODEL_DIR)/flat_fast.txt)
 	$(PYTHON) scripts/checks/model_check.py ports --slow $(TIMING_MODEL_DIR)/model_slow.txt \
-	  --fast $(TIMING_MODEL_DIR)/model_fast.txt --flat-slow $(TIMING_MODEL_DIR)/flat_slow.txt --flat-fast $(TIMING_MODEL_DIR)/flat_fast.txt
+	  --fast $(TIMING_MODEL_DIR)/model_fast.txt --flat-slow $(TIMING_MODEL_DIR)/flat_slow.txt \
+	  --flat-fast $(TIMING_MODEL_DIR)/flat_fast.txt

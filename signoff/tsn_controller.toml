@@ -41,6 +41,43 @@ stage = "layout"
 reason = "scan chains are stitched after the first global placement, so the RTL ties scan_out low"
 
 
+# Hand-off views, committed in views/ and rebuilt by make views
+[[rebuilt]]
+committed = "views/tsn_controller.lef"
+built = "build/views/tsn_controller.lef"
+
+[[rebuilt]]
+committed = "views/tsn_controller_slow.lib"
+built = "build/views/tsn_controller_slow.lib"
+
+[[rebuilt]]
+committed = "views/tsn_controller_typ.lib"
+built = "build/views/tsn_controller_typ.lib"
+
+[[rebuilt]]
+committed = "views/tsn_controller_fast.lib"
+built = "build/views/tsn_controller_fast.lib"
+
+[[rebuilt]]
+committed = "views/tsn_controller_func.sdc"
+built = "build/views/tsn_controller_func.sdc"
+
+[[rebuilt]]
+committed = "views/tsn_controller_shift.sdc"
+built = "build/views/tsn_controller_shift.sdc"
+
+[[rebuilt]]
+committed = "views/tsn_controller_chip_side.sdc"
+built = "build/views/tsn_controller_chip_side.sdc"
+
+[[rebuilt]]
+committed = "views/tsn_controller_scan.txt"
+built = "build/views/tsn_controller_scan.txt"
+
+[[rebuilt]]
+committed = "views/rgmii_lanes.rst"
+built = "build/views/rgmii_lanes.rst"
+
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
@@ -268,3 +305,10 @@ build = "python3 tests/cases/faults/stale_pin_table.py doc/generated/pins.rst"
 command = "make check-integration-tables"
 says = "FAIL doc/generated/pins.rst differs from a fresh table"
 needs = ["build/pnr/6_eco.def", "build/checks/targets_slow.txt", "build/checks/targets_fast.txt"]
+
+[[fault]]
+name = "model_lane_arc"
+build = "python3 tests/cases/faults/model_lane_arc.py build/views/tsn_controller_slow.lib"
+command = "make check-model"
+says = "model lanes: FAIL"
+needs = ["build/checks/targets_slow.txt", "build/checks/targets_fast.txt", "build/views/tsn_controller_slow.lib", "build/views/tsn_controller_fast.lib", "build/views/rgmii_lanes.rst"]
