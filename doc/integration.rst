@@ -86,6 +86,47 @@ keep at least +403 ps of setup and +521 ps of hold at both corners. Both
 results come from our lane check on layout run 20. The per-lane tables are in
 the run record of the RGMII lanes on that layout.
 
+Timing model and chip-side constraints
+--------------------------------------
+
+The Liberty models in views/ (``tsn_controller_slow.lib``, ``_typ.lib`` and
+``_fast.lib``) are written from the routed block with that corner's
+parasitics, one corner a session. Every output carries its clock-to-output
+arcs from its clock, each transmit lane and TXC from both clk_tx edges, every
+input its setup and hold against its clock (both RXC edges for the receive
+lanes), and each clock pin its insertion delay. The arcs carry no on-chip
+variation: the chip applies the block's derates (0.95 early, 1.05 late) to
+them.
+
+``views/tsn_controller_chip_side.sdc`` holds the constraints that the chip
+applies at the block's pins when it times the block by the model. The chip's
+registers on the host streams and the AXI4-Lite port sit at the block's mean
+insertion delay of clk_core or clk_bus (the table above), launching late and
+capturing early for setup and the other way round for hold. The RGMII lanes
+keep the block's own window against TXC and RXC.
+
+A Liberty model has no clock path shared between two arcs, so the timer gives
+no credit for the clock path that a lane flop shares with the TXC flop inside
+the block. Timed by the model, every transmit lane's skew to TXC is therefore
+larger than in the block's lane tables by exactly the credit that those tables
+list (171 ps at the slow corner, 74 ps at the fast corner), and its slack is
+smaller by the same amount. The chip should take the lane figures from
+``views/rgmii_lanes.rst``, or add that credit back.
+
+``make check-model`` times each corner's model alone in a wrapper under these
+constraints and compares every transmit lane's early and late skew and setup
+and hold slack (with the listed credit taken off) and every receive lane's
+setup and hold slack with the flat per-lane tables, within 5 ps or 1%. On
+layout run 20 all 240 figures agree, within 2 ps. A model with one lane's arcs
+moved by 20 ps fails it, as sign-off's faults check shows on every run.
+``make check-model-ports`` compares the worst host stream and AXI4-Lite
+paths in the same way. Their inputs come within 19 ps (host streams, over the
+5 ps or 1% bar at hold) and 4 ps (AXI4-Lite), but their outputs read 37 to 242 ps worse by the model than flat,
+because the block's own port budgets count from a register inside the block
+and the flat timing gives credit for the clock path shared with it. This check
+therefore fails, and the miss is listed below. The model is pessimistic there,
+never optimistic.
+
 Resets
 ------
 
@@ -230,6 +271,10 @@ Workload transmit lengths                 The workload run transmits minimum fra
                                           on transmit under load. Other lengths are checked by directed runs.
 Meter reference vectors                   The meter model's vectors are not used. The metering check compares against
                                           a band of green and yellow counts instead.
+Timing model at the host ports            The model reproduces the lane tables and the AXI4-Lite inputs, but the
+                                          host stream inputs come within 19 ps and the host stream and AXI4-Lite
+                                          outputs read 37 to 242 ps worse than flat (``make check-model-ports``
+                                          fails); see Timing model and chip-side constraints.
 Insertion delays of the asynchronous      Our timing report lists only the RGMII flops of clk_tx, rxc_a and rxc_b, so
 domains                                   the table above gives no figure for their other registers.
 ========================================= ==============================================================================

@@ -11,9 +11,18 @@ the gate lists and the stream table.
 
 ## Status
 
+Release 1.0 is the commit tagged `v1.0`. Its hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF at
+three corners, the SDC of each mode and the chip's around the model, the scan description and the per-lane RGMII
+tables) come from the layout that sign-off passed, and [doc/release_notes.rst](doc/release_notes.rst) lists them
+with their SHA-256 sums, the figures and what is open. The views are described for the chip in
+[doc/integration.rst](doc/integration.rst).
+
 The block is signed off: SIGNOFF PASS in a whole run on commit faffe66 and in `signoff run --release` on commit e1cda55 (sign-off 05, [runs/signoff_05_release.rst](runs/signoff_05_release.rst)), both on the layout of run 20. The layout is run 20 in [runs/](runs/): the netlist synthesized from the RTL of commit d2f49f1 (identical to
 the one from commit 570983d, as the later RTL change is an assertion) through the flow of commit 6896957. Its whole sign-off is sign-off 04
 ([runs/signoff_04_final.rst](runs/signoff_04_final.rst)). Its first whole run, with `--record`, failed only the run record on its own stale pending row; two more were stopped before their verdict (memory, end of session), and the fourth passed all 31 judged checks. Sign-off 05 added the transmit count cases to the bench (frames of mixed lengths against TX_FRAMES, TX_BYTES and TX_FRAGMENTS, and a transmit line reset at three points of a frame against the count point that the interface document now states), with four more faults (41), and the mutant draw rose to 27 of 30 in all. Sign-off's DRC ran the main rules only (the kit's extra rules are not run above 10,000 cells, and density was not checked).
+
+A clean rebuild of commit 0534bdb at 8 threads (synthesis to the ECO round's views, 8 minutes) gave the signed-off
+layout byte for byte: DEF, netlist, Liberty and SPEF files all equal.
 
 This round fixed two gate control faults that the bench now reaches (a stale list word after an in-list wrap, and a
 scan that never restarted when the gate was disabled between placing a change and its swap), timed the allowed
@@ -72,6 +81,8 @@ counts. The die, 3,069 x 2,200 um (6.75 mm2), lies inside the specification's di
 | [doc/interface.rst](doc/interface.rst) | ports, frame formats, register map, ordering and reset behaviour, as verified |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration |
 | [doc/design_review.rst](doc/design_review.rst) | review findings of the plan, their fixes and what covers them |
+| [doc/release_notes.rst](doc/release_notes.rst) | release 1.0: views and their SHA-256 sums, figures at every corner and mode, open items, limitations |
+| [views/](views/) | the committed hand-off views (LEF, Liberty, SDCs, scan description, lane tables) |
 | [runs/](runs/) | the table of layout and sign-off runs and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | the synthesis, layout, simulation and equivalence tools, their versions and which step each runs |
 
@@ -91,8 +102,12 @@ verdict SIGNOFF PASS counts as signed off. The IHP SG13G2 PDK is read from `$PDK
 | `make verify-failure` | the testbench's 802.3br verify failure run (about 3.3 ms of simulated time), outside sign-off's list of runs |
 | `make model` | the two Murphi models of the 802.3br merge (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `eco` | the flow, one stage at a time, each saved as a database under `build/pnr/` |
-| `make views` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each mode |
-| `make signoff` | the whole flow from a clean checkout to the ECO round's GDS, then `signoff run` and our own checks |
+| `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, the SDC of each mode and the chip's around the model, scan description, lane tables, and SHA-256 sums of the large ones |
+| `make views-commit` | copies the small views into `views/`, which sign-off's rebuilt check compares with fresh ones |
+| `make check-lef check-model check-scan-description check-integration-tables` | our own checks of the views: the LEF against the DEF, the timing model in a chip-side wrapper against the lane tables, the scan description against the scan flush run, and the integration notes' pin and clock tables against fresh ones |
+| `make check-model-ports` | the worst host stream and AXI4-Lite paths by the model against flat timing (fails, listed in `signoff/pending` as `model_ports`) |
+| `make signoff-extra-drc` | the kit's extra DRC rules on the final layout, which sign-off leaves out above 10,000 cells (`signoff/tsn_controller_extra_drc.toml`) |
+| `make signoff THREADS=8` | the whole flow from a clean checkout to the ECO round's GDS and the views, then `signoff run` (`SIGNOFF_OPTIONS=--release` for a release run) and our own checks; the layout repeats exactly at 8 threads |
 | `make signoff-shift-power` | sign-off's power and IR checks in shift mode, on a workload that shifts random data through every chain (`signoff/tsn_controller_shift.toml`) |
 | `make check-targets check-lanes check-capture check-scan check-xprop` | our own checks of what sign-off does not measure: clock skew and insertion and port flop skew in func and shift, TXC duty cycle, per-lane RGMII tables, utilization, scan capture timing, the scan flush and the four-state reset run |
 
