@@ -124,8 +124,10 @@ paths in the same way. Their inputs come within 19 ps (host streams, over the
 5 ps or 1% bar at hold) and 4 ps (AXI4-Lite), but their outputs read 37 to 242 ps worse by the model than flat,
 because the block's own port budgets count from a register inside the block
 and the flat timing gives credit for the clock path shared with it. This check
-therefore fails, and the miss is listed below. The model is pessimistic there,
-never optimistic.
+therefore fails, and the miss is listed below. At the outputs the model is
+pessimistic. At the host stream inputs it reads 15 to 17 ps better than flat
+at setup, so the chip should keep that much margin on those inputs, which
+have over 2 ns of setup slack at either corner.
 
 Resets
 ------

@@ -100,8 +100,9 @@ judge them, and none of them is a sign-off item.
 
 * ``model_ports``: timed by the Liberty model, the host stream and AXI4-Lite
   outputs read 37 to 242 ps worse than flat and the host stream inputs up to
-  19 ps worse at hold, so ``make check-model-ports`` fails. The model is
-  pessimistic there.
+  19 ps worse at hold and 15 to 17 ps better at setup, so
+  ``make check-model-ports`` fails. The outputs are pessimistic, and the
+  host stream inputs keep over 2 ns of setup slack.
 * ``untested_rules``: counter wrap is not exercised.
 * ``mac_survivors``: two MAC-side mutants have no killing test.
 * ``verify_failure``: the verify failure run lies outside sign-off's bench.
