@@ -250,8 +250,9 @@ Item                                      Status and reason
 SRAM contents in DRC and LVS              The three SRAM types are black boxes to DRC and LVS, which check only the
                                           kit's abstract views of them.
 DRC extra rules                           Sign-off does not run the kit's extra rules on a block of over 10,000 cells,
-                                          so the release run checked the main rules only. They are run separately
-                                          (``make signoff-extra-drc``) and are not part of the sign-off verdict.
+                                          so the release run checked the main rules only (590 rules). One run with the
+                                          extra rules (``make signoff-extra-drc``, 862 rules, 92 minutes at 4 jobs) on
+                                          the release layout found no marker. It is not part of the sign-off verdict.
 Density                                   Density was not checked. The chip's fill and density check must cover the
                                           block.
 Capture-mode timing                       Timed by our own capture check only, not by sign-off (see Scan and test pins).

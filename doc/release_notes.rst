@@ -83,8 +83,8 @@ clk_core insertion delay ≤ 2.7 ns                   func 2.351 ns slow, 0.954 
 Power, functional workload (typical)                97.5 mW, of it 36.7 mW in the clock trees
 Power, shift workload (typical)                     54.5 mW, of it 19.0 mW in the clock trees
 Static IR drop ≤ 3% per rail                        0.097% (1.16 mV) functional, 0.038% (0.46 mV) shift
-DRC and LVS                                         pass, main rules (sign-off); extra rules in the
-                                                    README
+DRC and LVS                                         pass, main rules (sign-off); the extra rules,
+                                                    run apart, found no marker
 Cells, about 95,000 (ceiling 190,000)               98,154, of them 93,047 logic cells; 25,835 registers
 Die area at most 6.9 mm²                            6.75 mm² (3,068.16 x 2,199.96 um)
 Line rate on both ports                             100% in the workload run
@@ -114,8 +114,9 @@ Known limitations
 -----------------
 
 * The SRAMs are black boxes to DRC and LVS, and their BIST is tied off.
-* Sign-off's DRC runs the kit's main rules. The extra rules are run apart
-  (``make signoff-extra-drc``), and density is left to the chip's fill.
+* Sign-off's DRC runs the kit's main rules (590). One run with the extra
+  rules as well (``make signoff-extra-drc``, 862 rules, 92 minutes at 4 jobs)
+  found no marker on the release layout. Density is left to the chip's fill.
 * A Liberty model carries no clock path shared between two arcs, so the
   model's transmit lanes read worse than the lane tables by the common-path
   credit that the tables list (171 ps slow, 74 ps fast).
