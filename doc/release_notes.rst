@@ -1,13 +1,13 @@
 tsn_controller release 1.0
 ==========================
 
-Release 1.0 is the commit tagged ``v1.0``. It holds the RTL, the flow and the
+Release 1.0 is prepared as commit 3f7127b. It holds the RTL, the flow and the
 hand-off views of layout run 20, the ECO round (stage 6_eco) of the netlist
 synthesized from the RTL of commit d2f49f1 by the flow of commit 6896957. The
 flow rebuilds that layout bit for bit at 8 threads: a clean rebuild of
 commit 0534bdb (synthesis to the ECO round's views, 8 minutes) gave the same
 DEF, netlist, Liberty and SPEF files, byte for byte, as the build that was
-signed off. The README names the release run and its time.
+signed off. The README gives the state of the release run from a clean clone.
 
 Views
 -----

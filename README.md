@@ -11,11 +11,18 @@ the gate lists and the stream table.
 
 ## Status
 
-Release 1.0 is the commit tagged `v1.0`. Its hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF at
-three corners, the SDC of each mode and the chip's around the model, the scan description and the per-lane RGMII
-tables) come from the layout that sign-off passed, and [doc/release_notes.rst](doc/release_notes.rst) lists them
-with their SHA-256 sums, the figures and what is open. The views are described for the chip in
-[doc/integration.rst](doc/integration.rst).
+Release 1.0 is prepared as commit 3f7127b. From a clean clone of it, `make signoff THREADS=8 SIGNOFF_JOBS=10
+SIGNOFF_OPTIONS=--release` rebuilt everything from committed files (synthesis 4 minutes, layout to the views 7
+minutes, at 8 threads), gave layout run 20 byte for byte and the views' SHA-256 sums of the release notes, and passed
+every check but faults, which stopped on a full disk (67 minutes in all). A second run in the same clone, after the
+disk was cleared, had passed 30 checks and was still running the faults check when this was written; release 1.0
+is not signed off until it ends in SIGNOFF PASS. The hand-off views (GDS, LEF, Liberty at three corners, netlist,
+SPEF at three corners, the SDC of each mode and the chip's around the model, the scan description and the per-lane
+RGMII tables) are listed with their SHA-256 sums, the figures and what is open in
+[doc/release_notes.rst](doc/release_notes.rst), and described for the chip in
+[doc/integration.rst](doc/integration.rst). One statement of the release notes at 3f7127b was corrected after it:
+the timing model reads the host stream inputs 15 to 17 ps better than flat at setup, not only worse (commit 8238129).
+The kit's extra DRC rules, run apart on the release layout, found no marker.
 
 The block is signed off: SIGNOFF PASS in a whole run on commit faffe66 and in `signoff run --release` on commit e1cda55 (sign-off 05, [runs/signoff_05_release.rst](runs/signoff_05_release.rst)), both on the layout of run 20. The layout is run 20 in [runs/](runs/): the netlist synthesized from the RTL of commit d2f49f1 (identical to
 the one from commit 570983d, as the later RTL change is an assertion) through the flow of commit 6896957. Its whole sign-off is sign-off 04
