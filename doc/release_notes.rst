@@ -1,13 +1,15 @@
 tsn_controller release 1.0
 ==========================
 
-Release 1.0 is prepared as commit 3f7127b. It holds the RTL, the flow and the
+Release 1.0 is commit 3f7127b, tagged ``v1.0``. It holds the RTL, the flow and the
 hand-off views of layout run 20, the ECO round (stage 6_eco) of the netlist
 synthesized from the RTL of commit d2f49f1 by the flow of commit 6896957. The
 flow rebuilds that layout bit for bit at 8 threads: a clean rebuild of
 commit 0534bdb (synthesis to the ECO round's views, 8 minutes) gave the same
 DEF, netlist, Liberty and SPEF files, byte for byte, as the build that was
-signed off. The README gives the state of the release run from a clean clone.
+signed off. A clean clone of commit 3f7127b gave SIGNOFF PASS in ``make signoff``
+with ``--release`` (sign-off 06, runs/signoff_06_release.rst), and the README
+gives its time and thread count.
 
 Views
 -----
@@ -52,8 +54,9 @@ and what the chip must provide.
 Figures
 -------
 
-The figures below come from sign-off 05 on layout run 20 (runs/signoff_05_release.rst)
-and from our own checks on that layout. Timing is at the slow (1.08 V, 125 C),
+The figures below come from sign-off 05 on layout run 20 (runs/signoff_05_release.rst),
+which sign-off 06 repeated exactly on the rebuilt layout, and from our own checks on
+that layout. Timing is at the slow (1.08 V, 125 C),
 typical (1.2 V, 25 C) and fast (1.32 V, -40 C) corners with 5% on-chip variation.
 
 ==========================================  ==============  ==============  ==============

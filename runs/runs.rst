@@ -82,6 +82,7 @@ Whole sign-off runs
 03  6_eco built from d8d6a76   25                +0.033           +0.076          signoff_03_timing_fixes.rst
 04  6_eco of layout run 20     30, then 31 PASS  +0.065           +0.079          signoff_04_final.rst
 05  6_eco of layout run 20     31 PASS, release  +0.065           +0.079          signoff_05_release.rst
+06  clean clone of 3f7127b     31 PASS, release  +0.065           +0.079          signoff_06_release.rst
 ==  =========================  ================  ===============  ==============  ==================================
 
 The per-lane RGMII tables of the second are in rgmii_lanes_550b191.rst, those of
@@ -91,4 +92,7 @@ with --record, failed only its record check on a stale pending row, the second
 and third gave no verdict (memory, end of session), and the fourth, on commit
 334317a, gave SIGNOFF PASS. Sign-off 05 is the same layout with the transmit
 count cases in the bench: a whole run on faffe66 and the release run on
-e1cda55, both SIGNOFF PASS.
+e1cda55, both SIGNOFF PASS. Sign-off 06 is release 1.0: make signoff with
+--release in a clean clone of commit 3f7127b, which rebuilt layout run 20 byte
+for byte. The views of that release and the kit's extra DRC rules are in
+views_release_1_0.rst and extra_drc_release_1_0.rst.

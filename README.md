@@ -11,16 +11,16 @@ the gate lists and the stream table.
 
 ## Status
 
-Release 1.0 is prepared as commit 3f7127b. From a clean clone of it, `make signoff THREADS=8 SIGNOFF_JOBS=10
+Release 1.0 is commit 3f7127b, tagged `v1.0`. From a clean clone of it, `make signoff THREADS=8 SIGNOFF_JOBS=10
 SIGNOFF_OPTIONS=--release` rebuilt everything from committed files (synthesis 4 minutes, layout to the views 7
-minutes, at 8 threads), gave layout run 20 byte for byte and the views' SHA-256 sums of the release notes, and passed
-every check but faults, which stopped on a full disk (67 minutes in all). A second run in the same clone, after the
-disk was cleared, had passed 30 checks and was still running the faults check when this was written; release 1.0
-is not signed off until it ends in SIGNOFF PASS. The hand-off views (GDS, LEF, Liberty at three corners, netlist,
-SPEF at three corners, the SDC of each mode and the chip's around the model, the scan description and the per-lane
-RGMII tables) are listed with their SHA-256 sums, the figures and what is open in
+minutes, at 8 threads) and ended in SIGNOFF PASS with the release bars, 31 checks passed (sign-off 06,
+[runs/signoff_06_release.rst](runs/signoff_06_release.rst)). Its first run, 67 minutes in all, failed only the
+faults check for a full disk; the second, in the same clone with the layout up to date, took 1 h 49 min. The
+figures equal sign-off 05's below. Its hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF at three
+corners, the SDC of each mode and the chip's around the model, the scan description and the per-lane RGMII tables)
+are listed with their SHA-256 sums, the figures and what is open in
 [doc/release_notes.rst](doc/release_notes.rst), and described for the chip in
-[doc/integration.rst](doc/integration.rst). One statement of the release notes at 3f7127b was corrected after it:
+[doc/integration.rst](doc/integration.rst). One statement of the release notes at `v1.0` was corrected after it:
 the timing model reads the host stream inputs 15 to 17 ps better than flat at setup, not only worse (commit 8238129).
 The kit's extra DRC rules, run apart on the release layout, found no marker.
 
