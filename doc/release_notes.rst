@@ -1,7 +1,7 @@
 tsn_controller release 1.0
 ==========================
 
-Release 1.0 is commit 3f7127b, tagged ``v1.0``. It holds the RTL, the flow and the
+Release 1.0 is commit 3f7127b. It holds the RTL, the flow and the
 hand-off views of layout run 20, the ECO round (stage 6_eco) of the netlist
 synthesized from the RTL of commit d2f49f1 by the flow of commit 6896957. The
 flow rebuilds that layout bit for bit at 8 threads: a clean rebuild of

@@ -11,7 +11,7 @@ the gate lists and the stream table.
 
 ## Status
 
-Release 1.0 is commit 3f7127b, tagged `v1.0`. From a clean clone of it, `make signoff THREADS=8 SIGNOFF_JOBS=10
+Release 1.0 is commit 3f7127b (the repository keeps no tags, so releases are named by commit). From a clean clone of it, `make signoff THREADS=8 SIGNOFF_JOBS=10
 SIGNOFF_OPTIONS=--release` rebuilt everything from committed files (synthesis 4 minutes, layout to the views 7
 minutes, at 8 threads) and ended in SIGNOFF PASS with the release bars, 31 checks passed (sign-off 06,
 [runs/signoff_06_release.rst](runs/signoff_06_release.rst)). Its first run, 67 minutes in all, failed only the
@@ -20,7 +20,7 @@ figures equal sign-off 05's below. Its hand-off views (GDS, LEF, Liberty at thre
 corners, the SDC of each mode and the chip's around the model, the scan description and the per-lane RGMII tables)
 are listed with their SHA-256 sums, the figures and what is open in
 [doc/release_notes.rst](doc/release_notes.rst), and described for the chip in
-[doc/integration.rst](doc/integration.rst). One statement of the release notes at `v1.0` was corrected after it:
+[doc/integration.rst](doc/integration.rst). One statement of the release notes at 3f7127b was corrected after it:
 the timing model reads the host stream inputs 15 to 17 ps better than flat at setup, not only worse (commit 8238129).
 The kit's extra DRC rules, run apart on the release layout, found no marker.
 
