@@ -48,3 +48,19 @@ define equivalence
 	cd $(1) && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -5 $(1)/run.log; exit 1; }
 	tail -1 $(1)/run.log
 endef
+
+# $(call equivalence_paired,FOLDER,GOLDEN_NETLIST,NETLIST)
+# Two synthesized netlists, register by register, with scan_en and test_mode held at 0. A library clock gate may
+# stand for the enable of the flops behind it, so a register moved behind a gate pairs with its old self.
+define equivalence_paired
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	cp $(2) $(1)/in/golden.v
+	cp $(3) $(1)/in/net.v
+	sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBERTY@|$(foreach lib,$(SYNTH_LIBS),'$(lib)',)|" -e 's|,]|]|' \
+	  -e 's|@CLOCKS@|$(subst $(eval) ,$(comma) ,$(EQUIV_CLOCKS))|' -e 's|@THREADS@|$(THREADS)|' \
+	  -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' tools/eqcheck_release.yaml.in > $(1)/job.yaml
+	cd $(1) && $(EQUIV_RUN) job.yaml > run.log 2>&1 || { tail -5 $(1)/run.log; exit 1; }
+	grep -m1 'Verdict' $(1)/run.log
+endef
+comma := ,
