@@ -53,3 +53,22 @@ equiv-place: $(EQUIV_DIR)/place/passed
 $(EQUIV_DIR)/place/passed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	$(call equivalence,$(EQUIV_DIR)/place,$(abspath $(PLACED_NETLIST)),$(abspath $(SYNTH_DIR)/stages),scan_out)
 	touch $@
+
+# Equivalence with an earlier release: its netlist, synthesized from its own commit, against ours, register by
+# register. Registers that now sit behind a clock gate pair with their old selves through the gate's enable.
+RELEASE_BASE ?= 3f7127b
+RELEASE_DIR = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/release_$(RELEASE_BASE)
+
+.PHONY: equiv-release
+
+equiv-release: $(EQUIV_DIR)/release/passed
+
+$(RELEASE_DIR)/synth/$(TOP).v:
+	rm -rf $(RELEASE_DIR)/tree
+	mkdir -p $(RELEASE_DIR)/tree
+	git archive $(RELEASE_BASE) | tar -x -C $(RELEASE_DIR)/tree
+	$(MAKE) -C $(RELEASE_DIR)/tree synth BUILD=$(RELEASE_DIR) THREADS=$(THREADS)
+
+$(EQUIV_DIR)/release/passed: $(RELEASE_DIR)/synth/$(TOP).v $(SYNTH_NETLIST)
+	$(call equivalence_paired,$(EQUIV_DIR)/release,$(RELEASE_DIR)/synth/$(TOP).v,$(abspath $(SYNTH_NETLIST)))
+	touch $@
