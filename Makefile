@@ -21,6 +21,7 @@ include tools/tools.mk
 -include mk/checks.mk
 -include mk/ci.mk
 -include mk/signoff.mk
+-include mk/power.mk
 
 clean:
 	rm -rf $(BUILD)/*

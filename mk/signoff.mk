@@ -15,7 +15,7 @@ signoff: eco views
 
 # Our own checks of the targets that the sign-off command does not measure
 signoff-own: check-targets check-lanes check-capture check-scan check-xprop check-lef check-model \
-  check-scan-description check-integration-tables
+  check-scan-description check-integration-tables check-power-table
 
 # Power and static IR drop in shift, on a workload that shifts random data through every chain
 signoff-shift-power:

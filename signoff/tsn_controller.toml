@@ -312,3 +312,9 @@ build = "python3 tests/cases/faults/model_lane_arc.py build/views/tsn_controller
 command = "make check-model"
 says = "model lanes: FAIL"
 needs = ["build/checks/targets_slow.txt", "build/checks/targets_fast.txt", "build/views/tsn_controller_slow.lib", "build/views/tsn_controller_fast.lib", "build/views/rgmii_lanes.rst"]
+
+[[fault]]
+name = "power_table_column"
+build = "python3 tests/cases/faults/power_table_column.py tests/cases/power/instances.tsv"
+command = "make check-power-table"
+says = "lacks the column"
