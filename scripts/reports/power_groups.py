@@ -112,11 +112,27 @@ def group_of(cell, gated):
     return None
 
 
+def read_activity(path):
+    """Toggles per second of each flop's Q pin."""
+    toggles = {}
+    pattern = re.compile(r'^set "::so::activity\((.*)\.Q\)" \{(\S+) \S+\}')
+    with open(path) as handle:
+        for line in handle:
+            match = pattern.match(line)
+            if match:
+                toggles[match.group(1).replace("\\", "")] = float(match.group(2))
+    if not toggles:
+        fail(f"{path} gives no register output activity")
+    return toggles
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("table", help="power/instances.tsv of a sign-off run")
     parser.add_argument("netlist", help="the flat netlist of the same layout")
     parser.add_argument("--words", type=int, default=40, help="register words to list, by power")
+    parser.add_argument("--activity", help="the workload's activity file of the same run, for the words' toggle rates")
+    parser.add_argument("--clock-hz", type=float, default=117.5e6, help="clock of the words' toggle rates")
     args = parser.parse_args()
 
     rows = read_table(args.table)
@@ -126,7 +142,8 @@ def main():
     # Clock buffers are the buffers and inverters that the tree builder named after their nets.
     groups = collections.defaultdict(lambda: [0.0, 0])
     units = collections.defaultdict(lambda: collections.defaultdict(lambda: [0.0, 0]))
-    words = collections.defaultdict(lambda: [0.0, 0, None])
+    words = collections.defaultdict(lambda: [0.0, 0, None, "", 0.0])
+    toggles = read_activity(args.activity) if args.activity else {}
     buffer_sizes = collections.Counter()
     unknown = 0
     for instance, cell, internal, switching, leakage, total in rows:
@@ -152,6 +169,8 @@ def main():
             word[0] += total
             word[1] += 1
             word[2] = gate is not None
+            word[3] = "enable" if "$_DFFE_" in key or "$_SDFFCE" in key else "plain"
+            word[4] += toggles.get(key, 0.0)
     if unknown > len(rows) // 100:
         fail(f"{unknown} instances of the table are not in the netlist")
 
@@ -171,9 +190,10 @@ def main():
         cells_text = " ".join(f"{values[name][0] * 1e3:7.2f}/{values[name][1]:6d}" for name in order)
         print(f"{unit:28} {total * 1e3:7.2f} {cells_text}")
     print()
-    print(f"{'register word':64} {'mW':>7} {'bits':>5} gated")
-    for word, (value, count, gated) in sorted(words.items(), key=lambda item: -item[1][0])[: args.words]:
-        print(f"{word:64} {value * 1e3:7.3f} {count:5d} {'yes' if gated else 'no'}")
+    print(f"{'register word':64} {'mW':>7} {'bits':>5} gated kind    toggles")
+    for word, (value, count, gated, kind, rate) in sorted(words.items(), key=lambda item: -item[1][0])[: args.words]:
+        share = f"{rate / count / args.clock_hz:7.4f}" if args.activity else "      -"
+        print(f"{word:64} {value * 1e3:7.3f} {count:5d} {'yes' if gated else 'no ':5} {kind:7} {share}")
 
 
 if __name__ == "__main__":
