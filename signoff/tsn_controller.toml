@@ -293,6 +293,13 @@ says = "3229 flops in the description"
 needs = ["build/pnr/6_eco.v", "build/pnr/scan_chains.txt", "build/views/tsn_controller_scan.txt"]
 
 [[fault]]
+name = "scan_description_free_reset"
+build = "python3 tests/cases/faults/scan_description_free_reset.py build/views/tsn_controller_scan.txt"
+command = "make check-scan-description"
+says = "capture: pins not held as the mode needs (rst_rxb_n missing)"
+needs = ["build/pnr/6_eco.v", "build/pnr/scan_chains.txt", "build/views/tsn_controller_scan.txt"]
+
+[[fault]]
 name = "lef_pin_moved"
 build = "python3 tests/cases/faults/lef_pin_moved.py build/views/tsn_controller.lef"
 command = "make check-lef"

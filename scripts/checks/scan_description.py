@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The scan description against the flush run: chains, ports, lengths, lockup latches, order and shift."""
+"""The scan description against the flush run, and its held mode pins: chains, ports, lengths, latches, order, shift."""
 
 import argparse
 import math
@@ -8,12 +8,21 @@ import sys
 from scan_flush import CHAINS, PATTERN_CYCLES, CheckError, read_chains, read_log, read_plan
 
 FORMAT = 1
+RESET_PORTS = ("rst_core_n", "rst_bus_n", "rst_tx_n", "rst_rxa_n", "rst_rxb_n")
+
+# Mode pins that test generation must hold
+# The resets stay high in capture too, because no check times a reset edge against the capture pulse.
+HELD_PINS = {
+    "shift": {"test_mode": "1", "scan_en": "1", **{port: "1" for port in RESET_PORTS}},
+    "capture": {"test_mode": "1", "scan_en": "0", **{port: "1" for port in RESET_PORTS}},
+}
 
 
 def read_description(path):
     """Records of the description, checked for a complete and consistent layout."""
     settings = {}
     chains = {}
+    pins = {}
     with open(path) as handle:
         for line_number, line in enumerate(handle, 1):
             if line.startswith("#") or not line.strip():
@@ -28,7 +37,11 @@ def read_description(path):
                     settings[kind] = float(words[1])
                 elif kind == "clock" and len(words) == 3 and words[1] == "scan_clk":
                     settings["period"] = float(words[2])
-                elif kind in ("design", "pin", "unchained"):
+                elif kind == "pin" and len(words) == 4:
+                    if (words[1], words[2]) in pins:
+                        raise CheckError(f"{where}: pin {words[2]} twice in {words[1]}")
+                    pins[(words[1], words[2])] = words[3]
+                elif kind in ("design", "unchained"):
                     continue
                 elif kind == "chain" and len(words) == 7:
                     chain = int(words[1])
@@ -72,7 +85,7 @@ def read_description(path):
             covered = last + 1
         if covered != entry["length"]:
             raise CheckError(f"{path}: the segments of chain {chain} cover {covered} of {entry['length']} flops")
-    return settings, chains
+    return settings, chains, pins
 
 
 def next_edge(time, offset, period):
@@ -118,7 +131,7 @@ def measured_shift(samples, chain, inverted):
 
 
 def check(arguments):
-    settings, chains = read_description(arguments.description)
+    settings, chains, pins = read_description(arguments.description)
     plan = read_plan(arguments.plan)
     samples = read_log(arguments.log)
     listing = read_chains(arguments.chains)
@@ -128,6 +141,12 @@ def check(arguments):
         print(("PASS " if passed else "FAIL ") + text)
         if not passed:
             failures.append(text)
+
+    for mode, held in HELD_PINS.items():
+        wrong = [f"{port} {pins.get((mode, port), 'missing')}" for port, value in held.items()
+                 if pins.get((mode, port)) != value]
+        verdict(not wrong, f"{mode}: test_mode, scan_en and the five resets held as the mode needs" if not wrong else
+                f"{mode}: pins not held as the mode needs ({', '.join(wrong)})")
 
     verdict(len(chains) == len(plan) == len(samples[0][0]) == CHAINS,
             f"{len(chains)} chains in the description, {len(plan)} in the flush plan, "
@@ -162,7 +181,7 @@ def check(arguments):
                 f"{'none' if measured is None else measured} measured by the flush run")
 
     if failures:
-        raise CheckError(f"{len(failures)} comparisons with the flush run failed")
+        raise CheckError(f"{len(failures)} comparisons failed")
 
 
 def main():
