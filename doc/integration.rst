@@ -156,8 +156,8 @@ released.
 
 A PHY that stops RXC while in reset must be released before rst_rxa_n or
 rst_rxb_n is released, or the receive domain must be reset again once RXC
-runs. In shift mode the reset ports act directly on their domains and must be
-held high.
+runs. In test mode the synchronizers are bypassed, and the resets are then
+held high (see Scan and test pins).
 
 The reset synchronizers have no reset of their own. In silicon and in a
 four-state simulation the domain resets are level-sensitive, so holding the
@@ -178,6 +178,11 @@ scan_en          in    0 in functional mode and capture, 1 in shift
 scan_clk         in    scan clock, 25 MHz in shift, 40 ns period in capture
 scan_in[7:0]     in    chain inputs, ignored in functional mode
 scan_out[7:0]    out   chain outputs
+rst_core_n       in    held high in shift and capture
+rst_bus_n        in    held high in shift and capture
+rst_tx_n         in    held high in shift and capture
+rst_rxa_n        in    held high in shift and capture
+rst_rxb_n        in    held high in shift and capture
 ================ ===== ==================================================================
 
 In shift mode a clock mux at the root of each functional domain selects
@@ -185,11 +190,36 @@ scan_clk, so all eight chains shift at 25 MHz on one clock. The chains of
 layout run 20 hold 3,225 to 3,230 flops each (the layout's scan chain list).
 Capture for stuck-at patterns uses scan_clk with test_mode 1 and scan_en 0.
 
+Every reset port is held high from before the first shift cycle until the last
+response has been shifted out, and no capture pattern may pulse a reset. With
+test_mode 1 the bypass in each reset synchronizer connects the port straight
+to its domain's reset tree, so a port reaches the asynchronous reset pins of
+its registers with no flop in between (nearly all of the 25,835 registers hang
+on one of the five trees). A low reset in shift clears the chains. In capture,
+no check times a reset edge against the capture pulse. The shift and capture
+constraints only bound each tree at 8.51 ns from its port and leave removal
+unchecked, so a reset released close to a scan_clk edge could be taken by some
+registers and missed by others. A reset may change only while scan_clk is
+stopped, and at least 40 ns (one scan_clk period) must pass before the next
+scan_clk edge, which covers the 8.51 ns bound.
+
+Test generation must therefore treat the five reset ports as constant 1, as
+the pin records of the scan description do. The reset logic is then not tested
+by scan. In test mode nothing observes the functional side of the
+synchronizers (the flops that sample, delay and hold the port, and the domain
+ready output), and a reset net stuck high is never detected. That logic is
+exercised only by the functional testbench (test=resets among others). A chip
+that needs these faults covered in production test must add a functional reset
+test of its own.
+
 The block is signed off in functional and shift modes. Capture is timed by our
 own capture check (``make check-capture``, scan_clk at 40 ns, both corners),
 outside sign-off. On layout run 20 it gives a worst setup slack of +3.351 ns
-(slow) and a worst hold slack of +0.070 ns (fast). The chip's test timing
-should still confirm hold in capture at the chip's own clock skews.
+(slow) and a worst hold slack of +0.070 ns (fast). That setup figure is the
+8.51 ns bound on the rst_rxb_n tree, met with a path of 4.94 ns from the port.
+The worst path timed against the capture edge, from scan_in[3], has +15.21 ns
+(the path report of the same check). The chip's test timing should still
+confirm hold in capture at the chip's own clock skews.
 
 SRAMs and their BIST pins
 -------------------------
@@ -256,6 +286,9 @@ DRC extra rules                           Sign-off does not run the kit's extra 
 Density                                   Density was not checked. The chip's fill and density check must cover the
                                           block.
 Capture-mode timing                       Timed by our own capture check only, not by sign-off (see Scan and test pins).
+Reset logic in scan                       The resets are held high in shift and capture, so scan patterns do not test
+                                          the synchronizers' functional side or a reset net stuck high. Only the
+                                          functional testbench exercises them (see Scan and test pins).
 Counter wrap                              Not exercised. The counters cannot be preloaded, so a wrap takes 2^32 events.
 Testbench run time                        The twelve testbench runs took 86 s in sign-off 05, over sign-off's 40 s
                                           budget, which sign-off only notes.
