@@ -77,11 +77,11 @@ $(CHECK_DIR)/targets_slow.txt $(CHECK_DIR)/targets_fast.txt:
 MODEL_INPUTS = $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib $(VIEWS_DIR)/rgmii_lanes.rst \
   $(CHECK_DIR)/targets_slow.txt $(CHECK_DIR)/targets_fast.txt
 
-# $(call model_session,CORNER,CELL_CORNER,MODEL_OR_EMPTY,OUT)
+# $(call model_session,CORNER,CELL_CORNER,MODEL_OR_EMPTY,OUT,CLOCK_ANCHORS)
 define model_session
 	rm -f $(4)
 	CHECK_CORNER=$(1) CHECK_CELL_CORNER=$(2) CHECK_WRAPPER=$(TIMING_MODEL_DIR)/wrapper.v \
-	  CHECK_INSERTION="$$(sed -n 's/^$(1) //p' $(TIMING_MODEL_DIR)/insertion.txt)" \
+	  CHECK_INSERTION="$$(sed -n 's/^$(1) //p' $(or $(5),$(TIMING_MODEL_DIR)/insertion.txt))" \
 	  $(if $(3),CHECK_MODEL=$(3) CHECK_SDC=constraints/chip_side.sdc,CHECK_DB=$(CHECK_DB) \
 	  CHECK_SPEF=$(PNR_DIR)/$(FINAL_STAGE).$(1).spef CHECK_SDC=$(CHECK_SDC)) CHECK_OUT=$(4) \
 	  timeout $(CHECK_TIMEOUT) taskset -c $(CHECK_CPUS) $(TIMER) scripts/checks/model_timing.tcl > $(4:.txt=.log) 2>&1 \
@@ -99,11 +99,18 @@ check-model:
 	$(PYTHON) scripts/checks/model_check.py lanes --slow $(TIMING_MODEL_DIR)/model_slow.txt \
 	  --fast $(TIMING_MODEL_DIR)/model_fast.txt --table $(VIEWS_DIR)/rgmii_lanes.rst
 
-# The worst host stream and AXI4-Lite paths, model against the flat layout
+# Every host stream and AXI4-Lite port, model against the flat layout
+# The flat sessions run first, because the model is timed from the reference registers that they report.
+MODEL_PESSIMISM ?= scripts/checks/model_pessimism.txt
+
 check-model-ports: check-model
-	$(call require,$(CHECK_DB) $(PNR_DIR)/$(FINAL_STAGE).slow.spef $(PNR_DIR)/$(FINAL_STAGE).fast.spef)
+	$(call require,$(CHECK_DB) $(PNR_DIR)/$(FINAL_STAGE).slow.spef $(PNR_DIR)/$(FINAL_STAGE).fast.spef $(MODEL_PESSIMISM))
 	$(call model_session,slow,slow_1p08V_125C,,$(TIMING_MODEL_DIR)/flat_slow.txt)
 	$(call model_session,fast,fast_1p32V_m40C,,$(TIMING_MODEL_DIR)/flat_fast.txt)
-	$(PYTHON) scripts/checks/model_check.py ports --slow $(TIMING_MODEL_DIR)/model_slow.txt \
-	  --fast $(TIMING_MODEL_DIR)/model_fast.txt --flat-slow $(TIMING_MODEL_DIR)/flat_slow.txt \
-	  --flat-fast $(TIMING_MODEL_DIR)/flat_fast.txt
+	$(PYTHON) scripts/checks/model_check.py references --slow $(TIMING_MODEL_DIR)/flat_slow.txt \
+	  --fast $(TIMING_MODEL_DIR)/flat_fast.txt > $(TIMING_MODEL_DIR)/references.txt
+	$(call model_session,slow,slow_1p08V_125C,$(VIEWS_DIR)/$(TOP)_slow.lib,$(TIMING_MODEL_DIR)/ports_slow.txt,$(TIMING_MODEL_DIR)/references.txt)
+	$(call model_session,fast,fast_1p32V_m40C,$(VIEWS_DIR)/$(TOP)_fast.lib,$(TIMING_MODEL_DIR)/ports_fast.txt,$(TIMING_MODEL_DIR)/references.txt)
+	$(PYTHON) scripts/checks/model_check.py ports --slow $(TIMING_MODEL_DIR)/ports_slow.txt \
+	  --fast $(TIMING_MODEL_DIR)/ports_fast.txt --flat-slow $(TIMING_MODEL_DIR)/flat_slow.txt \
+	  --flat-fast $(TIMING_MODEL_DIR)/flat_fast.txt --pessimism $(MODEL_PESSIMISM)

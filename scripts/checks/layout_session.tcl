@@ -47,6 +47,21 @@ if {[string match *.odb $database]} {
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# Reference registers of the port budgets, for a caller that sets reference_clocks
+# They are asked for before the parasitics are read, because that is when the SDC chose them, and with the
+# parasitics the nearest register to the mean is another one.
+set references {}
+if {[info exists reference_clocks]} {
+  foreach clock $reference_clocks {
+    set words [at_mean_arrival $clock]
+    if {[lsearch -exact $words -reference_pin] < 0} {
+      error "$clock has no reference pin for its port budgets"
+    }
+    dict set references $clock [lindex $words end]
+  }
+}
+
 read_spef $spef
 
 set report [open $out_file w]

@@ -17,7 +17,7 @@ def parse_report(path):
             lines = handle.read().splitlines()
     except OSError as error:
         raise CheckError(f"cannot read {path}: {error.strerror}")
-    report = {"tx": {}, "rx": {}, "port": {}, "end": False}
+    report = {"tx": {}, "rx": {}, "port": {}, "pin": {}, "reference": {}, "end": False}
     for number, line in enumerate(lines, 1):
         words = line.split()
         if not words:
@@ -30,6 +30,8 @@ def parse_report(path):
         elif kind == "parasitics" and len(words) == 3:
             if words[1:] != ["0", "0"]:
                 raise CheckError(f"{path} line {number}: drivers without parasitics ({' '.join(words[1:])})")
+        elif kind == "pin" and len(words) == 5 and words[4] == "none":
+            report["pin"][(words[1], words[2], words[3])] = None
         elif words[-1] == "none":
             raise CheckError(f"{path} line {number}: the timer found no path for {' '.join(words[1:-1])}")
         elif kind == "tx" and len(words) == 8:
@@ -40,6 +42,10 @@ def parse_report(path):
             report["rx"][(words[1], words[2], words[3])] = float(words[4])
         elif kind == "port" and len(words) == 6:
             report["port"][(words[1], words[2])] = {"slack": float(words[3]), "pin": words[4], "clock": words[5]}
+        elif kind == "pin" and len(words) == 5:
+            report["pin"][(words[1], words[2], words[3])] = float(words[4])
+        elif kind == "reference" and len(words) == 5:
+            report["reference"][words[1]] = {"pin": words[2], "early": float(words[3]), "late": float(words[4])}
         elif kind == "end" and len(words) == 1:
             report["end"] = True
         else:
@@ -141,25 +147,117 @@ def check_lanes(arguments):
     return failures == 0
 
 
+def parse_pessimism(path):
+    """Listed pessimism of the model: (group, check, corner) -> (bound in ps, reason)."""
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error.strerror}")
+    listed = {}
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        if len(words) < 5 or words[1] not in ("setup", "hold") or words[2] not in ("slow", "fast"):
+            raise CheckError(f"{path} line {number}: unparsed line '{line[:80]}'")
+        try:
+            bound = float(words[3])
+        except ValueError:
+            raise CheckError(f"{path} line {number}: no bound in ps")
+        key = (words[0], words[1], words[2])
+        if key in listed:
+            raise CheckError(f"{path} line {number}: {' '.join(key)} listed twice")
+        listed[key] = (bound, " ".join(words[4:]))
+    return listed
+
+
 def check_ports(arguments):
+    """Every port's worst setup and hold slack by the model against the flat timing.
+
+    Any optimism fails. Pessimism passes only up to the bound listed for its group, check and corner.
+    """
+    listed = parse_pessimism(arguments.pessimism)
+    used = set()
     failures = 0
+    compared = 0
     for corner, model_path, flat_path in (("slow", arguments.slow, arguments.flat_slow),
                                           ("fast", arguments.fast, arguments.flat_fast)):
         model = parse_report(model_path)
         flat = parse_report(flat_path)
         if flat.get("view") != "flat" or flat.get("corner") != corner:
             raise CheckError(f"{flat_path} is not the flat report of the {corner} corner")
-        for key, figure in sorted(flat["port"].items()):
-            if key not in model["port"]:
-                raise CheckError(f"{model_path} has no {key[0]} {key[1]} line")
-            slack = model["port"][key]["slack"] * 1000
-            table = figure["slack"] * 1000
-            passed = within(slack, table, arguments.tolerance_ps, arguments.tolerance_pct)
-            if not passed:
+        if model.get("view") != "model" or model.get("corner") != corner:
+            raise CheckError(f"{model_path} is not the model's report of the {corner} corner")
+        if not flat["pin"]:
+            raise CheckError(f"{flat_path} has no port lines")
+        if set(model["pin"]) != set(flat["pin"]):
+            missing = sorted(set(model["pin"]) ^ set(flat["pin"]))
+            raise CheckError(f"the {corner} reports time different ports, for example {' '.join(missing[0])}")
+        spread = {}
+        untimed = []
+        for key, flat_slack in sorted(flat["pin"].items()):
+            group, port, delay = key
+            check = "setup" if delay == "max" else "hold"
+            if flat_slack is None or model["pin"][key] is None:
+                if flat_slack is not None or model["pin"][key] is not None:
+                    failures += 1
+                    print(f"FAIL {corner} {port} {check}: timed by {'the model' if flat_slack is None else 'flat'} "
+                          f"only")
+                else:
+                    untimed.append(f"{port} {check}")
+                continue
+            pessimism = (flat_slack - model["pin"][key]) * 1000
+            compared += 1
+            bound, _ = listed.get((group, check, corner), (0.0, ""))
+            # Slacks are written to 1 fs, so a difference under 1 fs is rounding.
+            if pessimism < -0.001:
                 failures += 1
-            print(f"{'pass' if passed else 'FAIL'} {corner} {key[0]} {'setup' if key[1] == 'max' else 'hold'} "
-                  f"worst slack: model {slack:+.1f} ps, flat {table:+.1f} ps")
+                print(f"FAIL {corner} {port} {check}: model optimistic by {-pessimism:.1f} ps "
+                      f"(model {model['pin'][key] * 1000:+.1f} ps, flat {flat_slack * 1000:+.1f} ps)")
+            elif pessimism > bound + 0.001:
+                failures += 1
+                print(f"FAIL {corner} {port} {check}: model pessimistic by {pessimism:.1f} ps, over the "
+                      f"{bound:g} ps listed for {group} (model {model['pin'][key] * 1000:+.1f} ps, "
+                      f"flat {flat_slack * 1000:+.1f} ps)")
+            elif arguments.verbose:
+                print(f"pass {corner} {port} {check}: model {model['pin'][key] * 1000:+.1f} ps, "
+                      f"flat {flat_slack * 1000:+.1f} ps")
+            if pessimism > 0.001:
+                used.add((group, check, corner))
+            low, high = spread.get((group, check), (pessimism, pessimism))
+            spread[(group, check)] = (min(low, pessimism), max(high, pessimism))
+        if untimed:
+            print(f"{corner}: no path in either view at {len(untimed)} port checks ({', '.join(untimed)})")
+        for (group, check), (low, high) in sorted(spread.items()):
+            bound, reason = listed.get((group, check, corner), (0.0, "none listed"))
+            print(f"{corner} {group} {check}: model worse than flat by {low:+.1f} to {high:+.1f} ps "
+                  f"(listed {bound:g} ps)")
+        for key in ("host_in", "host_out", "axil_in", "axil_out"):
+            for delay in ("max", "min"):
+                if (key, delay) not in model["port"] or (key, delay) not in flat["port"]:
+                    raise CheckError(f"no worst {key} {delay} line in the {corner} reports")
+                print(f"{corner} {key} {'setup' if delay == 'max' else 'hold'} worst slack: model "
+                      f"{model['port'][(key, delay)]['slack'] * 1000:+.1f} ps, "
+                      f"flat {flat['port'][(key, delay)]['slack'] * 1000:+.1f} ps")
+    for key in sorted(set(listed) - used):
+        failures += 1
+        print(f"FAIL pessimism listed for {' '.join(key)} that no port shows")
+    print(f"{compared} port slacks compared, {failures} failures")
     return failures == 0
+
+
+def references(arguments):
+    """Early and late arrival at the reference register of each port budget, per corner, in the insertion format."""
+    for corner, path in (("slow", arguments.slow), ("fast", arguments.fast)):
+        report = parse_report(path)
+        if report.get("view") != "flat" or report.get("corner") != corner:
+            raise CheckError(f"{path} is not the flat report of the {corner} corner")
+        for clock in ("clk_core", "clk_bus"):
+            if clock not in report["reference"]:
+                raise CheckError(f"{path} has no reference register of {clock}")
+        print(corner, " ".join(f"{clock} {figure['early']:.4f} {figure['late']:.4f}"
+                               for clock, figure in sorted(report["reference"].items())))
 
 
 def insertion(arguments):
@@ -188,12 +286,13 @@ def insertion(arguments):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("what", choices=("lanes", "ports", "insertion"))
+    parser.add_argument("what", choices=("lanes", "ports", "insertion", "references"))
     parser.add_argument("--slow", required=True, help="model report, or our timing report for insertion")
     parser.add_argument("--fast", required=True, help="model report, or our timing report for insertion")
     parser.add_argument("--table", help="flat per-lane tables")
     parser.add_argument("--flat-slow")
     parser.add_argument("--flat-fast")
+    parser.add_argument("--pessimism", help="listed pessimism of the model at the ports")
     parser.add_argument("--tolerance-ps", type=float, default=5.0)
     parser.add_argument("--tolerance-pct", type=float, default=1.0)
     parser.add_argument("--verbose", action="store_true")
@@ -202,13 +301,16 @@ def main():
         if arguments.what == "insertion":
             insertion(arguments)
             return
+        if arguments.what == "references":
+            references(arguments)
+            return
         if arguments.what == "lanes":
             if not arguments.table:
                 raise CheckError("no per-lane tables given")
             passed = check_lanes(arguments)
         else:
-            if not arguments.flat_slow or not arguments.flat_fast:
-                raise CheckError("no flat reports given")
+            if not arguments.flat_slow or not arguments.flat_fast or not arguments.pessimism:
+                raise CheckError("no flat reports or no pessimism list given")
             passed = check_ports(arguments)
     except CheckError as error:
         print(f"FAIL {error}")

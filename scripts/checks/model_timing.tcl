@@ -20,8 +20,16 @@ if {[info exists ::env(CHECK_MODEL)]} {
   puts $report "corner $corner"
   puts $report "view model"
 } else {
+  set reference_clocks {clk_core clk_bus}
   source [file join [file dirname [info script]] layout_session.tcl]
   puts $report "view flat"
+
+  # The block's constraints count the host and AXI4-Lite budgets from these registers, so the model is timed from
+  # their early and late arrivals, with the parasitics.
+  dict for {clock pin} $references {
+    puts $report [format "reference %s %s %.4f %.4f" $clock [get_full_name $pin] \
+      [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+  }
 }
 
 # The timer's credit for a common clock path, zero where it has none
@@ -68,25 +76,32 @@ foreach port_name {a b} {
   }
 }
 
-# Host stream and AXI4-Lite ports, worst path of each group
+# Worst path from or to a set of ports, empty where there is none
+proc worst_path {direction ports delay} {
+  if {$direction eq "in"} {
+    set path_ends [find_timing_paths -from $ports -path_delay $delay -group_path_count 1 -sort_by_slack]
+  } else {
+    set path_ends [find_timing_paths -to $ports -path_delay $delay -group_path_count 1 -sort_by_slack]
+  }
+  set worst ""
+  foreach path_end $path_ends {
+    if {$worst eq "" || [$path_end slack] < [$worst slack]} {
+      set worst $path_end
+    }
+  }
+  return $worst
+}
+
+# Host stream and AXI4-Lite ports, worst path of each group and of each port
 set groups [dict create \
   host_in [get_ports -filter "direction == input" {s_axis_tx_* m_axis_rx_*}] \
   host_out [get_ports -filter "direction == output" {s_axis_tx_* m_axis_rx_*}] \
   axil_in [get_ports -filter "direction == input" s_axil_*] \
-  axil_out [get_ports -filter "direction == output" s_axil_*]]
+  axil_out [get_ports -filter "direction == output" {s_axil_* irq}]]
 dict for {group ports} $groups {
+  set direction [lindex [split $group _] 1]
   foreach delay {max min} {
-    if {[string match *_in $group]} {
-      set path_ends [find_timing_paths -from $ports -path_delay $delay -group_path_count 1 -sort_by_slack]
-    } else {
-      set path_ends [find_timing_paths -to $ports -path_delay $delay -group_path_count 1 -sort_by_slack]
-    }
-    set worst ""
-    foreach path_end $path_ends {
-      if {$worst eq "" || [$path_end slack] < [$worst slack]} {
-        set worst $path_end
-      }
-    }
+    set worst [worst_path $direction $ports $delay]
     if {$worst eq ""} {
       puts $report "port $group $delay none"
       continue
@@ -94,6 +109,16 @@ dict for {group ports} $groups {
     set path [$worst path]
     puts $report [format "port %s %s %.4f %s %s" $group $delay [expr {[$worst slack] * 1e9}] \
       [get_full_name [$path pin]] [get_name [[$worst target_clk_edge] clock]]]
+  }
+  foreach port [lsort [lmap port $ports {get_full_name $port}]] {
+    foreach delay {max min} {
+      set worst [worst_path $direction [get_ports $port] $delay]
+      if {$worst eq ""} {
+        puts $report "pin $group $port $delay none"
+        continue
+      }
+      puts $report [format "pin %s %s %s %.6f" $group $port $delay [expr {[$worst slack] * 1e9}]]
+    }
   }
 }
 
