@@ -50,12 +50,18 @@ $(VIEWS_DIR)/$(TOP)_%.spef: $(PNR_DIR)/$(FINAL_STAGE).%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The timing models say where they come from in place of the router's own first line.
-$(VIEWS_DIR)/$(TOP)_%.lib: $(PNR_DIR)/$(FINAL_STAGE).%.lib
+# The timing models say where they come from in place of the router's own first line, and their host stream and
+# AXI4-Lite checks are raised to the safe side against the specified port driver of the corner.
+VIEW_DRIVER_LIB_slow = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+VIEW_DRIVER_LIB_typ = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+VIEW_DRIVER_LIB_fast = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(PNR_DIR)/$(FINAL_STAGE).%.lib flow/model_margin.py
 	@mkdir -p $(@D)
-	sed '1s|^/\* generated-by: .*\*/$$|/* Timing model of $(TOP) at the $* corner, written by make views (flow/views.tcl) from the $(FINAL_STAGE) layout */|' \
+	sed '1s|^/\* generated-by: .*\*/$$|/* Timing model of $(TOP) at the $* corner, written by make views (flow/views.tcl, flow/model_margin.py) from the $(FINAL_STAGE) layout */|' \
 	  $< > $@
 	@head -1 $@ | grep -q 'make views' || { echo "FAIL $@ kept its first line"; exit 1; }
+	$(PYTHON) flow/model_margin.py --model $@ --driver-lib $(VIEW_DRIVER_LIB_$*) --driver sg13g2_buf_4
 
 # Constraints by mode, as sign-off reads them, and those of the chip around the timing model
 $(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc
