@@ -312,3 +312,10 @@ build = "python3 tests/cases/faults/model_lane_arc.py build/views/tsn_controller
 command = "make check-model"
 says = "model lanes: FAIL"
 needs = ["build/checks/targets_slow.txt", "build/checks/targets_fast.txt", "build/views/tsn_controller_slow.lib", "build/views/tsn_controller_fast.lib", "build/views/rgmii_lanes.rst"]
+
+[[fault]]
+name = "model_port_arc"
+build = "python3 tests/cases/faults/model_port_arc.py build/views/tsn_controller_slow.lib"
+command = "make check-model-ports"
+says = "FAIL slow m_axis_rx_tready setup: model optimistic"
+needs = ["build/pnr/6_eco.odb", "build/pnr/6_eco.slow.spef", "build/pnr/6_eco.fast.spef", "build/checks/targets_slow.txt", "build/checks/targets_fast.txt", "build/views/tsn_controller_slow.lib", "build/views/tsn_controller_fast.lib", "build/views/rgmii_lanes.rst"]
