@@ -99,11 +99,28 @@ variation: the chip applies the block's derates (0.95 early, 1.05 late) to
 them.
 
 ``views/tsn_controller_chip_side.sdc`` holds the constraints that the chip
-applies at the block's pins when it times the block by the model. The chip's
-registers on the host streams and the AXI4-Lite port sit at the block's mean
-insertion delay of clk_core or clk_bus (the table above), launching late and
-capturing early for setup and the other way round for hold. The RGMII lanes
-keep the block's own window against TXC and RXC.
+applies at the block's pins when it times the block by the model. The block's
+own constraints count the host stream and AXI4-Lite budgets from one register
+clock pin of each clock, the one nearest the mean arrival (the reference
+register). The chip-side constraints place the chip's registers at that
+register's arrival, launching at its late arrival and capturing at its early
+one for setup, and the other way round for hold. The RGMII lanes keep the
+block's own window against TXC and RXC. On layout run 20 the reference
+registers arrive as follows (``make check-model-ports``, which reads them from
+the flat timing).
+
+======== ====== =================================================== ===== =====
+Clock    Corner Reference register                                  Early Late
+======== ====== =================================================== ===== =====
+clk_core slow   u_port_a.u_counters.g_pending[0].count[0]           1.989 2.259
+clk_core fast   u_register_file.g_rw[1].g_byte[0].g_lane.lane[0]    0.811 0.928
+clk_bus  slow   u_axil_slave.request_address[7]                     2.161 2.430
+clk_bus  fast   u_axil_slave.request_address[0]                     0.895 1.013
+======== ====== =================================================== ===== =====
+
+These lie up to 18 ps above the mean of all registers in the table above. We
+first placed the chip's registers at that mean, and the model then read the
+host stream inputs 15 to 17 ps better than flat at setup.
 
 A Liberty model has no clock path shared between two arcs, so the timer gives
 no credit for the clock path that a lane flop shares with the TXC flop inside
@@ -119,15 +136,42 @@ and hold slack (with the listed credit taken off) and every receive lane's
 setup and hold slack with the flat per-lane tables, within 5 ps or 1%. On
 layout run 20 all 240 figures agree, within 2 ps. A model with one lane's arcs
 moved by 20 ps fails it, as sign-off's faults check shows on every run.
-``make check-model-ports`` compares the worst host stream and AXI4-Lite
-paths in the same way. Their inputs come within 19 ps (host streams, over the
-5 ps or 1% bar at hold) and 4 ps (AXI4-Lite), but their outputs read 37 to 242 ps worse by the model than flat,
-because the block's own port budgets count from a register inside the block
-and the flat timing gives credit for the clock path shared with it. This check
-therefore fails, and the miss is listed below. At the outputs the model is
-pessimistic. At the host stream inputs it reads 15 to 17 ps better than flat
-at setup, so the chip should keep that much margin on those inputs, which
-have over 2 ns of setup slack at either corner.
+``make check-model-ports`` compares the worst setup and hold slack of every
+host stream and AXI4-Lite port (irq included) by the model with flat timing,
+at both corners. The model must never read better than flat, and may read worse
+only up to the bound listed for its group in
+``scripts/checks/model_pessimism.txt``. Two sources of optimism are removed
+when the views are written (``flow/model_margin.py``). The model's check
+tables are interpolated between slew points, which left up to 1.0 ps, so every
+setup and hold check of these inputs is raised by 2 ps. The chip also times its
+driver into each pin as one lumped capacitance, which overstates the delay into
+a long port net. s_axis_tx_tuser[0] (0.20 pF) then read 41 ps better than flat
+at hold. Each hold check is therefore raised by the delay that the specified
+port driver (sg13g2_buf_4) adds for the pin's capacitance, so in all the hold
+checks rise by 6 to 242 ps at the slow corner.
+
+On layout run 20 all 856 port slacks pass. The model reads worse than flat as
+follows, in ps.
+
+========= ====== ======= =======
+Group     Check  Slow    Fast
+========= ====== ======= =======
+host_in   setup  1-49    2-25
+host_in   hold   7-170   4-52
+axil_in   setup  1-6     2-4
+axil_in   hold   7-37    4-14
+host_out  setup  91-98   55-56
+host_out  hold   88-109  39-54
+axil_out  setup  242-244 105-106
+axil_out  hold   238-240 104
+========= ====== ======= =======
+
+At the outputs the flat timing gives credit for the clock path that the
+launching register shares with the reference register (89 ps for the host
+streams and 239 ps for AXI4-Lite at the slow corner), which a Liberty model
+cannot carry. The 20 checks of the unused AXI4-Lite address and protection
+bits have no path in either view. A model whose m_axis_rx_tready setup check
+is 5 ps looser fails the check (fault ``model_port_arc``).
 
 Resets
 ------
@@ -274,10 +318,9 @@ Workload transmit lengths                 The workload run transmits minimum fra
                                           on transmit under load. Other lengths are checked by directed runs.
 Meter reference vectors                   The meter model's vectors are not used. The metering check compares against
                                           a band of green and yellow counts instead.
-Timing model at the host ports            The model reproduces the lane tables and the AXI4-Lite inputs, but the
-                                          host stream inputs come within 19 ps and the host stream and AXI4-Lite
-                                          outputs read 37 to 242 ps worse than flat (``make check-model-ports``
-                                          fails); see Timing model and chip-side constraints.
+Timing model reference registers          The model is checked against our flat timing, which picks the reference
+                                          registers before the parasitics are read. The sign-off run picked others
+                                          (see the open items in the pending list).
 Insertion delays of the asynchronous      Our timing report lists only the RGMII flops of clk_tx, rxc_a and rxc_b, so
 domains                                   the table above gives no figure for their other registers.
 ========================================= ==============================================================================

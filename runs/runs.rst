@@ -67,6 +67,7 @@ Records
 * 16_timing_fixes.rst
 * 17_scan_clock_feed.rst (runs 17 to 20)
 * rgmii_lanes_run20.rst
+* model_ports_run20.rst (the timing model at the host stream and AXI4-Lite ports)
 * checks_shift_capture.rst (our own checks in shift and capture on run 16's layout)
 * rgmii_lanes_d8d6a76_credit.rst
 * sizing.rst

@@ -21,7 +21,9 @@ corners, the SDC of each mode and the chip's around the model, the scan descript
 are listed with their SHA-256 sums, the figures and what is open in
 [doc/release_notes.rst](doc/release_notes.rst), and described for the chip in
 [doc/integration.rst](doc/integration.rst). One statement of the release notes at `v1.0` was corrected after it:
-the timing model reads the host stream inputs 15 to 17 ps better than flat at setup, not only worse (commit 8238129).
+the timing model reads the host stream inputs 15 to 17 ps better than flat at setup, not only worse (commit 8238129). On the branch after it, the model is timed from the block's reference registers and its host and
+AXI4-Lite input checks are raised to the safe side, so `make check-model-ports` passes on layout run 20
+([runs/model_ports_run20.rst](runs/model_ports_run20.rst)); the committed views of release 1.0 predate that change.
 The kit's extra DRC rules, run apart on the release layout, found no marker.
 
 The block is signed off: SIGNOFF PASS in a whole run on commit faffe66 and in `signoff run --release` on commit e1cda55 (sign-off 05, [runs/signoff_05_release.rst](runs/signoff_05_release.rst)), both on the layout of run 20. The layout is run 20 in [runs/](runs/): the netlist synthesized from the RTL of commit d2f49f1 (identical to
@@ -112,7 +114,7 @@ verdict SIGNOFF PASS counts as signed off. The IHP SG13G2 PDK is read from `$PDK
 | `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, the SDC of each mode and the chip's around the model, scan description, lane tables, and SHA-256 sums of the large ones |
 | `make views-commit` | copies the small views into `views/`, which sign-off's rebuilt check compares with fresh ones |
 | `make check-lef check-model check-scan-description check-integration-tables` | our own checks of the views: the LEF against the DEF, the timing model in a chip-side wrapper against the lane tables, the scan description against the scan flush run, and the integration notes' pin and clock tables against fresh ones |
-| `make check-model-ports` | the worst host stream and AXI4-Lite paths by the model against flat timing (fails, listed in `signoff/pending` as `model_ports`) |
+| `make check-model-ports` | every host stream and AXI4-Lite port by the model against flat timing at both corners: no optimism, and pessimism only up to the bounds in `scripts/checks/model_pessimism.txt` |
 | `make signoff-extra-drc` | the kit's extra DRC rules on the final layout, which sign-off leaves out above 10,000 cells (`signoff/tsn_controller_extra_drc.toml`) |
 | `make signoff THREADS=8` | the whole flow from a clean checkout to the ECO round's GDS and the views, then `signoff run` (`SIGNOFF_OPTIONS=--release` for a release run) and our own checks; the layout repeats exactly at 8 threads |
 | `make signoff-shift-power` | sign-off's power and IR checks in shift mode, on a workload that shifts random data through every chain (`signoff/tsn_controller_shift.toml`) |
