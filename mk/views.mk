@@ -50,12 +50,18 @@ $(VIEWS_DIR)/$(TOP)_%.spef: $(PNR_DIR)/$(FINAL_STAGE).%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The timing models say where they come from in place of the router's own first line.
-$(VIEWS_DIR)/$(TOP)_%.lib: $(PNR_DIR)/$(FINAL_STAGE).%.lib
+# The timing models say where they come from in place of the router's own first line, and their host stream and
+# AXI4-Lite checks are raised to the safe side against the specified port driver of the corner.
+VIEW_DRIVER_LIB_slow = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+VIEW_DRIVER_LIB_typ = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+VIEW_DRIVER_LIB_fast = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(PNR_DIR)/$(FINAL_STAGE).%.lib flow/model_margin.py
 	@mkdir -p $(@D)
-	sed '1s|^/\* generated-by: .*\*/$$|/* Timing model of $(TOP) at the $* corner, written by make views (flow/views.tcl) from the $(FINAL_STAGE) layout */|' \
+	sed '1s|^/\* generated-by: .*\*/$$|/* Timing model of $(TOP) at the $* corner, written by make views (flow/views.tcl, flow/model_margin.py) from the $(FINAL_STAGE) layout */|' \
 	  $< > $@
 	@head -1 $@ | grep -q 'make views' || { echo "FAIL $@ kept its first line"; exit 1; }
+	$(PYTHON) flow/model_margin.py --model $@ --driver-lib $(VIEW_DRIVER_LIB_$*) --driver sg13g2_buf_4
 
 # Constraints by mode, as sign-off reads them, and those of the chip around the timing model
 $(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc
@@ -77,11 +83,11 @@ $(CHECK_DIR)/targets_slow.txt $(CHECK_DIR)/targets_fast.txt:
 MODEL_INPUTS = $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib $(VIEWS_DIR)/rgmii_lanes.rst \
   $(CHECK_DIR)/targets_slow.txt $(CHECK_DIR)/targets_fast.txt
 
-# $(call model_session,CORNER,CELL_CORNER,MODEL_OR_EMPTY,OUT)
+# $(call model_session,CORNER,CELL_CORNER,MODEL_OR_EMPTY,OUT,CLOCK_ANCHORS)
 define model_session
 	rm -f $(4)
 	CHECK_CORNER=$(1) CHECK_CELL_CORNER=$(2) CHECK_WRAPPER=$(TIMING_MODEL_DIR)/wrapper.v \
-	  CHECK_INSERTION="$$(sed -n 's/^$(1) //p' $(TIMING_MODEL_DIR)/insertion.txt)" \
+	  CHECK_INSERTION="$$(sed -n 's/^$(1) //p' $(or $(5),$(TIMING_MODEL_DIR)/insertion.txt))" \
 	  $(if $(3),CHECK_MODEL=$(3) CHECK_SDC=constraints/chip_side.sdc,CHECK_DB=$(CHECK_DB) \
 	  CHECK_SPEF=$(PNR_DIR)/$(FINAL_STAGE).$(1).spef CHECK_SDC=$(CHECK_SDC)) CHECK_OUT=$(4) \
 	  timeout $(CHECK_TIMEOUT) taskset -c $(CHECK_CPUS) $(TIMER) scripts/checks/model_timing.tcl > $(4:.txt=.log) 2>&1 \
@@ -99,11 +105,18 @@ check-model:
 	$(PYTHON) scripts/checks/model_check.py lanes --slow $(TIMING_MODEL_DIR)/model_slow.txt \
 	  --fast $(TIMING_MODEL_DIR)/model_fast.txt --table $(VIEWS_DIR)/rgmii_lanes.rst
 
-# The worst host stream and AXI4-Lite paths, model against the flat layout
+# Every host stream and AXI4-Lite port, model against the flat layout
+# The flat sessions run first, because the model is timed from the reference registers that they report.
+MODEL_PESSIMISM ?= scripts/checks/model_pessimism.txt
+
 check-model-ports: check-model
-	$(call require,$(CHECK_DB) $(PNR_DIR)/$(FINAL_STAGE).slow.spef $(PNR_DIR)/$(FINAL_STAGE).fast.spef)
+	$(call require,$(CHECK_DB) $(PNR_DIR)/$(FINAL_STAGE).slow.spef $(PNR_DIR)/$(FINAL_STAGE).fast.spef $(MODEL_PESSIMISM))
 	$(call model_session,slow,slow_1p08V_125C,,$(TIMING_MODEL_DIR)/flat_slow.txt)
 	$(call model_session,fast,fast_1p32V_m40C,,$(TIMING_MODEL_DIR)/flat_fast.txt)
-	$(PYTHON) scripts/checks/model_check.py ports --slow $(TIMING_MODEL_DIR)/model_slow.txt \
-	  --fast $(TIMING_MODEL_DIR)/model_fast.txt --flat-slow $(TIMING_MODEL_DIR)/flat_slow.txt \
-	  --flat-fast $(TIMING_MODEL_DIR)/flat_fast.txt
+	$(PYTHON) scripts/checks/model_check.py references --slow $(TIMING_MODEL_DIR)/flat_slow.txt \
+	  --fast $(TIMING_MODEL_DIR)/flat_fast.txt > $(TIMING_MODEL_DIR)/references.txt
+	$(call model_session,slow,slow_1p08V_125C,$(VIEWS_DIR)/$(TOP)_slow.lib,$(TIMING_MODEL_DIR)/ports_slow.txt,$(TIMING_MODEL_DIR)/references.txt)
+	$(call model_session,fast,fast_1p32V_m40C,$(VIEWS_DIR)/$(TOP)_fast.lib,$(TIMING_MODEL_DIR)/ports_fast.txt,$(TIMING_MODEL_DIR)/references.txt)
+	$(PYTHON) scripts/checks/model_check.py ports --slow $(TIMING_MODEL_DIR)/ports_slow.txt \
+	  --fast $(TIMING_MODEL_DIR)/ports_fast.txt --flat-slow $(TIMING_MODEL_DIR)/flat_slow.txt \
+	  --flat-fast $(TIMING_MODEL_DIR)/flat_fast.txt --pessimism $(MODEL_PESSIMISM)

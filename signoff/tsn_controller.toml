@@ -321,6 +321,13 @@ says = "model lanes: FAIL"
 needs = ["build/checks/targets_slow.txt", "build/checks/targets_fast.txt", "build/views/tsn_controller_slow.lib", "build/views/tsn_controller_fast.lib", "build/views/rgmii_lanes.rst"]
 
 [[fault]]
+name = "model_port_arc"
+build = "python3 tests/cases/faults/model_port_arc.py build/views/tsn_controller_slow.lib"
+command = "make check-model-ports"
+says = "FAIL slow m_axis_rx_tready setup: model optimistic"
+needs = ["build/pnr/6_eco.odb", "build/pnr/6_eco.slow.spef", "build/pnr/6_eco.fast.spef", "build/checks/targets_slow.txt", "build/checks/targets_fast.txt", "build/views/tsn_controller_slow.lib", "build/views/tsn_controller_fast.lib", "build/views/rgmii_lanes.rst"]
+
+[[fault]]
 name = "power_table_column"
 build = "python3 tests/cases/faults/power_table_column.py tests/cases/power/instances.tsv"
 command = "make check-power-table"
