@@ -551,6 +551,7 @@ module tsn_controller
   time_servo u_time_servo (
     .clk(core_clock),
     .rst_n(core_reset_n),
+    .scan_enable(scan_en),
     .servo_enable(servo_enable),
     .servo_clear(servo_clear),
     .servo_offset_write(servo_offset_write),
