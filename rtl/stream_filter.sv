@@ -168,7 +168,6 @@ module stream_filter (
     if (!rst_n) begin
       host_gap <= 3'd7;
       host_busy <= 1'b0;
-      sweep_address <= '0;
       tag_key <= '0;
       tag_action <= '0;
       tag_host <= '0;
@@ -182,9 +181,6 @@ module stream_filter (
         host_gap <= 3'd0;
       end else if (host_gap != 3'd7) begin
         host_gap <= host_gap + 3'd1;
-      end
-      if (sweep_read) begin
-        sweep_address <= sweep_address + 8'd1;
       end
       tag_key <= {tag_key[1:0], sweep_read};
       tag_action <= {tag_action[1:0], action_read};
@@ -203,6 +199,24 @@ module stream_filter (
         host_busy <= 1'b0;
       end
       write_acknowledge <= host_access & table_write;
+    end
+  end
+
+  // sweep position
+  logic sweep_clock;
+
+  clock_gate u_sweep_gate (
+    .clk_in(clk),
+    .enable(sweep_read),
+    .test_enable(scan_enable),
+    .clk_out(sweep_clock)
+  );
+
+  always_ff @(posedge sweep_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_address <= '0;
+    end else if (sweep_read) begin
+      sweep_address <= sweep_address + 8'd1;
     end
   end
 
@@ -269,40 +283,25 @@ module stream_filter (
     assign cancel = lookup_cancel[P] && lookup_cancel_context[P] == C;
     assign length_in = lookup_length_valid[P] && lookup_length_context[P] == C;
 
+    logic key_clock;
+    logic search_clock;
+    logic action_clock;
+    logic length_clock;
+    logic search_step;
+    logic action_return;
+
+    assign search_step = !cancel && state[s] == SEARCH && tag_key[2];
+    assign action_return = !cancel && state[s] == ACTION_WAIT && tag_action[2] && tag_slot[2] == 2'(s);
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         state[s] <= IDLE;
-        key_mac[s] <= '0;
-        key_vid[s] <= '0;
-        key_tagged[s] <= 1'b0;
-        key_dei[s] <= 1'b0;
-        compares[s] <= '0;
-        matched[s] <= 1'b0;
-        stream[s] <= '0;
-        meter_index[s] <= '0;
-        meter_enable[s] <= 1'b0;
-        max_sdu[s] <= '0;
-        gate_closed[s] <= 1'b0;
-        ipv_enable[s] <= 1'b0;
-        ipv[s] <= '0;
         length_valid[s] <= 1'b0;
-        length[s] <= '0;
         pass[s] <= 1'b0;
         color[s] <= '0;
         reason[s] <= PASSED;
       end else if (request) begin
         state[s] <= SEARCH;
-        key_mac[s] <= lookup_mac[48*P +: 48];
-        key_vid[s] <= lookup_vid[12*P +: 12];
-        key_tagged[s] <= lookup_tagged[P];
-        key_dei[s] <= lookup_dei[P];
-        compares[s] <= '0;
-        matched[s] <= 1'b0;
-        stream[s] <= '0;
-        meter_enable[s] <= 1'b0;
-        max_sdu[s] <= '0;
-        gate_closed[s] <= 1'b0;
-        ipv_enable[s] <= 1'b0;
         length_valid[s] <= 1'b0;
         color[s] <= '0;
       end else if (cancel) begin
@@ -311,16 +310,12 @@ module stream_filter (
       end else begin
         if (length_in) begin
           length_valid[s] <= 1'b1;
-          length[s] <= lookup_length[11*P +: 11];
         end
 
         case (state[s])
           SEARCH: begin
             if (tag_key[2]) begin
-              compares[s] <= compares[s] + 9'd1;
               if (key_match[s]) begin
-                matched[s] <= 1'b1;
-                stream[s] <= tag_address[2];
                 state[s] <= ACTION;
               end else if (compares[s] == 9'd255) begin
                 state[s] <= READY;
@@ -334,15 +329,8 @@ module stream_filter (
             end
           end
 
-          // the stream gate state is taken when the action word returns
           ACTION_WAIT: begin
             if (tag_action[2] && tag_slot[2] == 2'(s)) begin
-              meter_index[s] <= action_meter;
-              meter_enable[s] <= action_meter_enable;
-              max_sdu[s] <= action_max_sdu;
-              gate_closed[s] <= action_gate_enable & !stream_gate_open[action_gate];
-              ipv_enable[s] <= action_gate_enable & stream_gate_ipv_enable[action_gate];
-              ipv[s] <= stream_gate_ipv[3*action_gate +: 3];
               state[s] <= READY;
             end
           end
@@ -395,6 +383,102 @@ module stream_filter (
       end
     end
 
+    // search key, taken with the request
+    clock_gate u_key_gate (
+      .clk_in(clk),
+      .enable(request),
+      .test_enable(scan_enable),
+      .clk_out(key_clock)
+    );
+
+    always_ff @(posedge key_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        key_mac[s] <= '0;
+        key_vid[s] <= '0;
+        key_tagged[s] <= 1'b0;
+        key_dei[s] <= 1'b0;
+      end else if (request) begin
+        key_mac[s] <= lookup_mac[48*P +: 48];
+        key_vid[s] <= lookup_vid[12*P +: 12];
+        key_tagged[s] <= lookup_tagged[P];
+        key_dei[s] <= lookup_dei[P];
+      end
+    end
+
+    // Compare count and match. The gate opens on every key read of the search, not only on a match, so that the
+    // key compare from the memory's read data stays off the gate's enable path.
+    clock_gate u_search_gate (
+      .clk_in(clk),
+      .enable(request | search_step),
+      .test_enable(scan_enable),
+      .clk_out(search_clock)
+    );
+
+    always_ff @(posedge search_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        compares[s] <= '0;
+        matched[s] <= 1'b0;
+        stream[s] <= '0;
+      end else if (request) begin
+        compares[s] <= '0;
+        matched[s] <= 1'b0;
+        stream[s] <= '0;
+      end else if (search_step) begin
+        compares[s] <= compares[s] + 9'd1;
+        if (key_match[s]) begin
+          matched[s] <= 1'b1;
+          stream[s] <= tag_address[2];
+        end
+      end
+    end
+
+    // the stream gate state is taken when the action word returns
+    clock_gate u_action_gate (
+      .clk_in(clk),
+      .enable(request | action_return),
+      .test_enable(scan_enable),
+      .clk_out(action_clock)
+    );
+
+    always_ff @(posedge action_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        meter_index[s] <= '0;
+        meter_enable[s] <= 1'b0;
+        max_sdu[s] <= '0;
+        gate_closed[s] <= 1'b0;
+        ipv_enable[s] <= 1'b0;
+        ipv[s] <= '0;
+      end else if (request) begin
+        meter_enable[s] <= 1'b0;
+        max_sdu[s] <= '0;
+        gate_closed[s] <= 1'b0;
+        ipv_enable[s] <= 1'b0;
+      end else if (action_return) begin
+        meter_index[s] <= action_meter;
+        meter_enable[s] <= action_meter_enable;
+        max_sdu[s] <= action_max_sdu;
+        gate_closed[s] <= action_gate_enable & !stream_gate_open[action_gate];
+        ipv_enable[s] <= action_gate_enable & stream_gate_ipv_enable[action_gate];
+        ipv[s] <= stream_gate_ipv[3*action_gate +: 3];
+      end
+    end
+
+    // frame length
+    clock_gate u_length_gate (
+      .clk_in(clk),
+      .enable(!request & !cancel & length_in),
+      .test_enable(scan_enable),
+      .clk_out(length_clock)
+    );
+
+    always_ff @(posedge length_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        length[s] <= '0;
+      end else if (!request && !cancel && length_in) begin
+        length[s] <= lookup_length[11*P +: 11];
+      end
+    end
+
     // Lookups of one slot never overlap, and a length is never followed by a cancel.
     always_comb begin
       if (rst_n === 1'b1) begin
@@ -408,6 +492,25 @@ module stream_filter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       verdict_valid <= '0;
+    end else begin
+      verdict_valid <= '0;
+      if (verdict_out) begin
+        verdict_valid[verdict_slot[1]] <= 1'b1;
+      end
+    end
+  end
+
+  logic verdict_clock;
+
+  clock_gate u_verdict_gate (
+    .clk_in(clk),
+    .enable(verdict_out),
+    .test_enable(scan_enable),
+    .clk_out(verdict_clock)
+  );
+
+  always_ff @(posedge verdict_clock or negedge rst_n) begin
+    if (!rst_n) begin
       verdict_context <= '0;
       verdict_pass <= '0;
       verdict_matched <= '0;
@@ -415,20 +518,16 @@ module stream_filter (
       verdict_color <= '0;
       verdict_ipv_enable <= '0;
       verdict_ipv <= '0;
-    end else begin
-      verdict_valid <= '0;
-      if (verdict_out) begin
-        verdict_valid[verdict_slot[1]] <= 1'b1;
-        verdict_context[verdict_slot[1]] <= verdict_slot[0];
-        verdict_pass[verdict_slot[1]] <= pass[verdict_slot];
-        verdict_matched[verdict_slot[1]] <= matched[verdict_slot];
-        verdict_ipv_enable[verdict_slot[1]] <= ipv_enable[verdict_slot];
-        for (int p = 0; p < 2; p++) begin
-          if (verdict_slot[1] == 1'(p)) begin
-            verdict_stream[8*p +: 8] <= stream[verdict_slot];
-            verdict_color[2*p +: 2] <= color[verdict_slot];
-            verdict_ipv[3*p +: 3] <= ipv[verdict_slot];
-          end
+    end else if (verdict_out) begin
+      verdict_context[verdict_slot[1]] <= verdict_slot[0];
+      verdict_pass[verdict_slot[1]] <= pass[verdict_slot];
+      verdict_matched[verdict_slot[1]] <= matched[verdict_slot];
+      verdict_ipv_enable[verdict_slot[1]] <= ipv_enable[verdict_slot];
+      for (int p = 0; p < 2; p++) begin
+        if (verdict_slot[1] == 1'(p)) begin
+          verdict_stream[8*p +: 8] <= stream[verdict_slot];
+          verdict_color[2*p +: 2] <= color[verdict_slot];
+          verdict_ipv[3*p +: 3] <= ipv[verdict_slot];
         end
       end
     end
@@ -455,7 +554,16 @@ module stream_filter (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic counter_clock;
+
+  clock_gate u_counter_gate (
+    .clk_in(clk),
+    .enable(filter_counter_clear | (|counted)),
+    .test_enable(scan_enable),
+    .clk_out(counter_clock)
+  );
+
+  always_ff @(posedge counter_clock or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 6; i++) begin
         counter[i] <= '0;
