@@ -339,22 +339,38 @@ module register_file #(
   logic [3:0]       area_write [AREAS];
   logic [PAGES:0]   pages;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The SELECT cycle also loads the access kind further down, on the same gated clock.
+  logic select_clock;
+
+  clock_gate u_select_gate (
+    .clk_in(clk),
+    .enable(phase == SELECT),
+    .test_enable(scan_enable),
+    .clk_out(select_clock)
+  );
+
+  always_ff @(posedge select_clock or negedge rst_n) begin
     if (!rst_n) begin
       page_line <= '0;
       for (int k = 0; k < AREAS; k++) begin
         area_word[k] <= '0;
+      end
+    end else if (phase == SELECT) begin
+      for (int k = 0; k < PAGES; k++) begin
+        page_line[k] <= page_of(a[15:8]) == k;
+      end
+      for (int k = 0; k < AREAS; k++) begin
+        area_word[k] <= a[7:2];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < AREAS; k++) begin
         area_write[k] <= '0;
       end
     end else begin
-      if (phase == SELECT) begin
-        for (int k = 0; k < PAGES; k++) begin
-          page_line[k] <= page_of(a[15:8]) == k;
-        end
-        for (int k = 0; k < AREAS; k++) begin
-          area_word[k] <= a[7:2];
-        end
-      end
       for (int k = 0; k < AREAS; k++) begin
         area_write[k] <= (phase == GATHER && access_write) ? access_strobe : 4'd0;
       end
@@ -543,15 +559,11 @@ module register_file #(
       ts_overflow <= '0;
       verify_status_previous <= '0;
       irq_request <= 1'b0;
-      config_change_errors[0] <= '0;
-      config_change_errors[1] <= '0;
       errors_lower_full <= '0;
       time_ctrl_set <= 1'b0;
       time_adjust_write <= 1'b0;
-      time_adjust <= '0;
       servo_clear <= 1'b0;
       servo_offset_write <= 1'b0;
-      servo_offset <= '0;
       filter_counter_clear <= 1'b0;
       counter_clear <= '0;
       config_change <= '0;
@@ -569,12 +581,6 @@ module register_file #(
       servo_clear <= command_byte0 && line_hit(pages, area_word, 16'h0180) && access_data[1];
       servo_offset_write <= value_write && line_hit(pages, area_word, 16'h0184);
       filter_counter_clear <= command_byte0 && line_hit(pages, area_word, 16'h0258) && access_data[0];
-      if (value_write && line_hit(pages, area_word, 16'h0128)) begin
-        time_adjust <= merge(time_adjust, access_data, access_strobe);
-      end
-      if (value_write && line_hit(pages, area_word, 16'h0184)) begin
-        servo_offset <= merge(servo_offset, access_data, access_strobe);
-      end
       for (int p = 0; p < 2; p++) begin
         counter_clear[p] <= command_byte1 && line_hit(pages, area_word, port_address(p, 11'h000)) && access_data[8];
         config_change[p] <= command_byte0 && line_hit(pages, area_word, port_address(p, 11'h100)) && access_data[1];
@@ -583,14 +589,73 @@ module register_file #(
         // Refused change requests, cleared with the port's counters. A flag says that the lower half is all ones,
         // so the two halves count with separate 16-bit chains.
         if (counter_clear[p]) begin
-          config_change_errors[p] <= '0;
           errors_lower_full[p] <= 1'b0;
         end else if (config_change_error[p]) begin
-          config_change_errors[p] <= {errors_lower_full[p] ? config_change_errors[p][31:16] + 16'd1
-                                                           : config_change_errors[p][31:16],
-                                      config_change_errors[p][15:0] + 16'd1};
           errors_lower_full[p] <= config_change_errors[p][15:0] == 16'hFFFE;
         end
+      end
+    end
+  end
+
+  // TIME_ADJUST and SERVO_OFFSET values
+  logic time_adjust_load;
+  logic servo_offset_load;
+  logic time_adjust_clock;
+  logic servo_offset_clock;
+
+  assign time_adjust_load = value_write && line_hit(pages, area_word, 16'h0128);
+  assign servo_offset_load = value_write && line_hit(pages, area_word, 16'h0184);
+
+  clock_gate u_time_adjust_gate (
+    .clk_in(clk),
+    .enable(time_adjust_load),
+    .test_enable(scan_enable),
+    .clk_out(time_adjust_clock)
+  );
+
+  always_ff @(posedge time_adjust_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      time_adjust <= '0;
+    end else if (time_adjust_load) begin
+      time_adjust <= merge(time_adjust, access_data, access_strobe);
+    end
+  end
+
+  clock_gate u_servo_offset_gate (
+    .clk_in(clk),
+    .enable(servo_offset_load),
+    .test_enable(scan_enable),
+    .clk_out(servo_offset_clock)
+  );
+
+  always_ff @(posedge servo_offset_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      servo_offset <= '0;
+    end else if (servo_offset_load) begin
+      servo_offset <= merge(servo_offset, access_data, access_strobe);
+    end
+  end
+
+  // refused change requests of each port
+  for (genvar p = 0; p < 2; p++) begin : g_errors
+    logic errors_clock;
+
+    clock_gate u_errors_gate (
+      .clk_in(clk),
+      .enable(counter_clear[p] | config_change_error[p]),
+      .test_enable(scan_enable),
+      .clk_out(errors_clock)
+    );
+
+    always_ff @(posedge errors_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        config_change_errors[p] <= '0;
+      end else if (counter_clear[p]) begin
+        config_change_errors[p] <= '0;
+      end else if (config_change_error[p]) begin
+        config_change_errors[p] <= {errors_lower_full[p] ? config_change_errors[p][31:16] + 16'd1
+                                                         : config_change_errors[p][31:16],
+                                    config_change_errors[p][15:0] + 16'd1};
       end
     end
   end
@@ -728,7 +793,16 @@ module register_file #(
   logic [31:0] port_read [2];
   logic [3:0]  read_listed;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic gather_clock;
+
+  clock_gate u_gather_gate (
+    .clk_in(clk),
+    .enable(phase == GATHER),
+    .test_enable(scan_enable),
+    .clk_out(gather_clock)
+  );
+
+  always_ff @(posedge gather_clock or negedge rst_n) begin
     if (!rst_n) begin
       global_read <= '0;
       filter_read <= '0;
@@ -778,7 +852,7 @@ module register_file #(
 
   // The kind of access is decoded with the lines in the SELECT cycle, so DECODE and the memory phases start from
   // flops. Which accesses need the memory: list reads, admin list writes, table low reads and table high writes.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge select_clock or negedge rst_n) begin
     if (!rst_n) begin
       list_window <= 1'b0;
       table_window <= 1'b0;
@@ -822,19 +896,12 @@ module register_file #(
       acknowledge_read_data <= '0;
       acknowledge_error <= 1'b0;
       response_error <= 1'b0;
-      response_data <= '0;
       counter_read_request <= '0;
       list_request <= '0;
       list_write <= 1'b0;
       list_operating <= 1'b0;
-      list_index <= '0;
-      list_write_data <= '0;
       table_request <= 1'b0;
       table_write <= 1'b0;
-      table_address <= '0;
-      table_write_data <= '0;
-      table_staging <= '0;
-      table_read_staging <= '0;
     end else begin
       counter_read_request <= '0;
       case (phase)
@@ -859,24 +926,13 @@ module register_file #(
 
         DECODE: begin
           response_error <= !(|read_listed) && !counter_access && !list_window && !table_window;
-          response_data <= access_write ? 32'd0 : (global_read | filter_read | port_read[0] | port_read[1]);
-          if (table_window && access_write && !table_high) begin
-            table_staging <= merge(table_staging, access_data, access_strobe);
-          end
-          if (table_window && !access_write && table_high) begin
-            response_data <= table_read_staging;
-          end
           if (memory_access) begin
             // a partial write reads the word first and merges it
             list_request[port] <= list_window;
             list_write <= access_write & !modify;
             list_operating <= list_oper;
-            list_index <= offset[8:2];
-            list_write_data <= access_data;
             table_request <= table_window;
             table_write <= access_write & !modify;
-            table_address <= a[11:3];
-            table_write_data <= {access_data, table_staging};
             phase <= (access_write && !modify) ? MEMORY_WRITE : MEMORY_READ;
           end else if (counter_access && !access_write) begin
             counter_read_request[port] <= 1'b1;
@@ -888,7 +944,6 @@ module register_file #(
 
         COUNTER_WAIT: begin
           if (counter_read_valid[port]) begin
-            response_data <= counter_read_value[32*port +: 32];
             phase <= RESPOND;
           end
         end
@@ -898,12 +953,8 @@ module register_file #(
             list_request <= '0;
             table_request <= 1'b0;
             if (modify) begin
-              list_write_data <= merge(list_read_data[32*port +: 32], access_data, access_strobe);
-              table_write_data <= {merge(table_read_data[63:32], access_data, access_strobe), table_staging};
               phase <= MEMORY_GAP;
             end else begin
-              response_data <= list_window ? memory_word : table_read_data[31:0];
-              table_read_staging <= table_read_data[63:32];
               phase <= RESPOND;
             end
           end
@@ -946,6 +997,108 @@ module register_file #(
           orphan <= 1'b1;
         end
       end
+    end
+  end
+
+  // ---------------------------------------------------------------- access words on gated clocks
+  logic response_load;
+  logic staging_load;
+  logic read_staging_load;
+  logic request_load;
+  logic merge_load;
+
+  assign response_load = phase == DECODE || (phase == COUNTER_WAIT && counter_read_valid[port])
+                         || read_staging_load;
+  assign staging_load = phase == DECODE && table_window && access_write && !table_high;
+  assign read_staging_load = phase == MEMORY_READ && memory_ack && !modify;
+  assign request_load = phase == DECODE && memory_access;
+  assign merge_load = phase == MEMORY_READ && memory_ack && modify;
+
+  // response
+  logic response_clock;
+
+  clock_gate u_response_gate (
+    .clk_in(clk),
+    .enable(response_load),
+    .test_enable(scan_enable),
+    .clk_out(response_clock)
+  );
+
+  always_ff @(posedge response_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      response_data <= '0;
+    end else if (phase == DECODE) begin
+      response_data <= access_write ? 32'd0 : (global_read | filter_read | port_read[0] | port_read[1]);
+      if (table_window && !access_write && table_high) begin
+        response_data <= table_read_staging;
+      end
+    end else if (phase == COUNTER_WAIT && counter_read_valid[port]) begin
+      response_data <= counter_read_value[32*port +: 32];
+    end else if (read_staging_load) begin
+      response_data <= list_window ? memory_word : table_read_data[31:0];
+    end
+  end
+
+  // table low word written ahead of its high word
+  logic staging_clock;
+
+  clock_gate u_staging_gate (
+    .clk_in(clk),
+    .enable(staging_load),
+    .test_enable(scan_enable),
+    .clk_out(staging_clock)
+  );
+
+  always_ff @(posedge staging_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      table_staging <= '0;
+    end else if (staging_load) begin
+      table_staging <= merge(table_staging, access_data, access_strobe);
+    end
+  end
+
+  // table high word kept from a low word read
+  logic read_staging_clock;
+
+  clock_gate u_read_staging_gate (
+    .clk_in(clk),
+    .enable(read_staging_load),
+    .test_enable(scan_enable),
+    .clk_out(read_staging_clock)
+  );
+
+  always_ff @(posedge read_staging_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      table_read_staging <= '0;
+    end else if (read_staging_load) begin
+      table_read_staging <= table_read_data[63:32];
+    end
+  end
+
+  // memory request words, and their merge after the read of a partial write
+  logic request_clock;
+
+  clock_gate u_request_gate (
+    .clk_in(clk),
+    .enable(request_load | merge_load),
+    .test_enable(scan_enable),
+    .clk_out(request_clock)
+  );
+
+  always_ff @(posedge request_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      list_index <= '0;
+      list_write_data <= '0;
+      table_address <= '0;
+      table_write_data <= '0;
+    end else if (request_load) begin
+      list_index <= offset[8:2];
+      list_write_data <= access_data;
+      table_address <= a[11:3];
+      table_write_data <= {access_data, table_staging};
+    end else if (merge_load) begin
+      list_write_data <= merge(list_read_data[32*port +: 32], access_data, access_strobe);
+      table_write_data <= {merge(table_read_data[63:32], access_data, access_strobe), table_staging};
     end
   end
 
