@@ -8,6 +8,7 @@ module host_egress #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
 
   // completions from the rx_writers, port p at [5p +: 5]
   input  logic [1:0]  completion_valid,
@@ -60,8 +61,24 @@ module host_egress #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_write_pointer <= '0;
-      queue_read_pointer <= '0;
       queue_count <= '0;
+    end else begin
+      queue_write_pointer <= queue_write_pointer + 5'(queue_pushes);
+      queue_count <= queue_count + 6'(queue_pushes) - 6'(queue_pop);
+    end
+  end
+
+  logic queue_clock;
+
+  clock_gate u_queue_gate (
+    .clk_in(clk),
+    .enable(completion_valid[0] | completion_valid[1]),
+    .test_enable(scan_enable),
+    .clk_out(queue_clock)
+  );
+
+  always_ff @(posedge queue_clock or negedge rst_n) begin
+    if (!rst_n) begin
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         queue[i] <= '0;
       end
@@ -72,11 +89,23 @@ module host_egress #(
       if (completion_valid[1]) begin
         queue[queue_write_pointer + 5'(completion_valid[0])] <= {1'b1, completion_block[9:5]};
       end
-      queue_write_pointer <= queue_write_pointer + 5'(queue_pushes);
-      if (queue_pop) begin
-        queue_read_pointer <= queue_read_pointer + 5'd1;
-      end
-      queue_count <= queue_count + 6'(queue_pushes) - 6'(queue_pop);
+    end
+  end
+
+  logic pop_clock;
+
+  clock_gate u_pop_gate (
+    .clk_in(clk),
+    .enable(queue_pop),
+    .test_enable(scan_enable),
+    .clk_out(pop_clock)
+  );
+
+  always_ff @(posedge pop_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_read_pointer <= '0;
+    end else if (queue_pop) begin
+      queue_read_pointer <= queue_read_pointer + 5'd1;
     end
   end
 
@@ -129,19 +158,17 @@ module host_egress #(
   assign peek_length = peek_word[26:16];
   assign peek_last_index = 9'd3 + 9'((peek_length + 11'd3) >> 2);
 
+  logic block_done;
+
+  assign block_done = issue & (offset == 4'd15 | issue_last);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       peek_pending <= 1'b0;
       length_known <= 1'b0;
       port <= 1'b0;
-      block <= '0;
-      offset <= '0;
-      word_index <= '0;
-      last_index <= '0;
-      last_bytes <= '0;
       free_request <= '0;
-      free_block <= '0;
     end else begin
       free_request <= '0;
       if (start) begin
@@ -149,15 +176,40 @@ module host_egress #(
         peek_pending <= 1'b1;
         length_known <= 1'b0;
         port <= queue_head[5];
-        block <= queue_head[4:0];
-        offset <= '0;
-        word_index <= '0;
       end
       if (peek_return) begin
         peek_pending <= 1'b0;
         length_known <= 1'b1;
-        last_index <= peek_last_index;
-        last_bytes <= peek_length[1:0];
+      end
+      if (block_done) begin
+        free_request[port] <= 1'b1;
+      end
+      if (issue && issue_last) begin
+        active <= 1'b0;
+      end
+    end
+  end
+
+  // read position
+  logic read_clock;
+
+  clock_gate u_read_gate (
+    .clk_in(clk),
+    .enable(start | issue),
+    .test_enable(scan_enable),
+    .clk_out(read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      block <= '0;
+      offset <= '0;
+      word_index <= '0;
+    end else begin
+      if (start) begin
+        block <= queue_head[4:0];
+        offset <= '0;
+        word_index <= '0;
       end
       if (issue) begin
         offset <= offset + 4'd1;
@@ -165,14 +217,25 @@ module host_egress #(
         if (offset == 4'd15) begin
           block <= port ? link_next[9:5] : link_next[4:0];
         end
-        if (offset == 4'd15 || issue_last) begin
-          free_request[port] <= 1'b1;
-          free_block <= block;
-        end
-        if (issue_last) begin
-          active <= 1'b0;
-        end
       end
+    end
+  end
+
+  // block to free
+  logic free_clock;
+
+  clock_gate u_free_gate (
+    .clk_in(clk),
+    .enable(block_done),
+    .test_enable(scan_enable),
+    .clk_out(free_clock)
+  );
+
+  always_ff @(posedge free_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      free_block <= '0;
+    end else if (block_done) begin
+      free_block <= block;
     end
   end
 
@@ -223,14 +286,28 @@ module host_egress #(
   logic        length_write_pointer;
   logic        length_read_pointer;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The reader's last index and bytes come from the same peek, so they share its gate.
+  logic peek_clock;
+
+  clock_gate u_peek_gate (
+    .clk_in(clk),
+    .enable(peek_return),
+    .test_enable(scan_enable),
+    .clk_out(peek_clock)
+  );
+
+  always_ff @(posedge peek_clock or negedge rst_n) begin
     if (!rst_n) begin
+      last_index <= '0;
+      last_bytes <= '0;
       frame_user <= '0;
       length_write_pointer <= 1'b0;
       for (int i = 0; i < 2; i++) begin
         length_queue[i] <= '0;
       end
     end else if (peek_return) begin
+      last_index <= peek_last_index;
+      last_bytes <= peek_length[1:0];
       frame_user <= {peek_word[29:27], tag_port[2]};
       length_queue[length_write_pointer] <= {tag_port[2], peek_length};
       length_write_pointer <= !length_write_pointer;
@@ -273,12 +350,8 @@ module host_egress #(
       length_read_pointer <= 1'b0;
       delivered_event <= '0;
       delivered_length <= '0;
-      for (int i = 0; i < OUTPUT_DEPTH; i++) begin
-        output_entries[i] <= '0;
-      end
     end else begin
       if (output_push) begin
-        output_entries[output_write_pointer] <= {push_user, tag_last[2], push_keep, read_word};
         output_write_pointer <= output_write_pointer == POINTER_BITS'(OUTPUT_DEPTH - 1) ? '0
                                                                                           : output_write_pointer + 1'b1;
       end
@@ -294,6 +367,26 @@ module host_egress #(
         delivered_event[length_queue[length_read_pointer][11]] <= 1'b1;
         delivered_length <= length_queue[length_read_pointer][10:0];
         length_read_pointer <= !length_read_pointer;
+      end
+    end
+  end
+
+  // output FIFO entries, one gate each
+  for (genvar i = 0; i < OUTPUT_DEPTH; i++) begin : g_output
+    logic entry_clock;
+
+    clock_gate u_entry_gate (
+      .clk_in(clk),
+      .enable(output_push & output_write_pointer == POINTER_BITS'(i)),
+      .test_enable(scan_enable),
+      .clk_out(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        output_entries[i] <= '0;
+      end else if (output_push && output_write_pointer == POINTER_BITS'(i)) begin
+        output_entries[i] <= {push_user, tag_last[2], push_keep, read_word};
       end
     end
   end

@@ -673,6 +673,7 @@ module tsn_controller
   host_egress u_host_egress (
     .clk(core_clock),
     .rst_n(core_reset_n),
+    .scan_enable(scan_en),
     .completion_valid(completion_valid),
     .completion_block(completion_block),
     .buffer_read(rx_buffer_read),
