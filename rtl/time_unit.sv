@@ -113,19 +113,18 @@ module time_unit #(
   logic        adjust_back;
   logic        adjust_apply;
 
+  logic adjust_take;
+  logic adjust_clock;
+
+  assign adjust_take = adjust_state == 2'd0 && time_adjust_write;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       adjust_state <= 2'd0;
-      adjust_low <= '0;
-      adjust_high <= '0;
-      adjust_back <= 1'b0;
     end else begin
       case (adjust_state)
         2'd0: begin
           if (time_adjust_write) begin
-            adjust_low <= time_adjust[31] ? time_adjust + BILLION : time_adjust;
-            adjust_high <= time_adjust[31] ? time_adjust : time_adjust - BILLION;
-            adjust_back <= time_adjust[31];
             adjust_state <= 2'd1;
           end
         end
@@ -139,6 +138,25 @@ module time_unit #(
     end
   end
 
+  clock_gate u_adjust_gate (
+    .clk_in(clk),
+    .enable(adjust_take),
+    .test_enable(scan_enable),
+    .clk_out(adjust_clock)
+  );
+
+  always_ff @(posedge adjust_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      adjust_low <= '0;
+      adjust_high <= '0;
+      adjust_back <= 1'b0;
+    end else if (adjust_take) begin
+      adjust_low <= time_adjust[31] ? time_adjust + BILLION : time_adjust;
+      adjust_high <= time_adjust[31] ? time_adjust : time_adjust - BILLION;
+      adjust_back <= time_adjust[31];
+    end
+  end
+
   assign adjust_apply = adjust_state == 2'd2;
 
   // Step terms: 0 and -10^9, or for one cycle the adjust values. Their upper 24 bits plus one are ready, so adding
@@ -146,8 +164,16 @@ module time_unit #(
   localparam logic [31:0] TERM_MINUS = 32'd0 - BILLION;
 
   logic [23:0] adjust_upper_plus [2];
+  logic        upper_plus_clock;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_upper_plus_gate (
+    .clk_in(clk),
+    .enable(adjust_state == 2'd1),
+    .test_enable(scan_enable),
+    .clk_out(upper_plus_clock)
+  );
+
+  always_ff @(posedge upper_plus_clock or negedge rst_n) begin
     if (!rst_n) begin
       adjust_upper_plus[0] <= '0;
       adjust_upper_plus[1] <= '0;
