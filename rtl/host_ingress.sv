@@ -417,56 +417,19 @@ module host_ingress
   assign word_accepted = word_admitted && !word_format_error && !word_runt && !word_oversize;
   assign word_taken = (first_beat ? 6'd0 : cur_taken) + 6'(take_block);
 
+  // The block and the mask load on take_block, which comes late from the allocation, so they keep the free clock.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_frame <= 1'b0;
       finishing <= 1'b0;
-      cur_port <= 1'b0;
-      cur_class <= '0;
-      cur_buffer <= 1'b0;
-      cur_buffers <= '0;
-      cur_admitted <= 1'b0;
-      cur_format_error <= 1'b0;
-      cur_runt <= 1'b0;
-      cur_oversize <= 1'b0;
-      cur_timestamp <= 1'b0;
-      cur_sequence <= '0;
-      cur_limit <= '0;
-      cur_reserve <= '0;
-      cur_first_block <= '0;
       cur_block <= '0;
-      cur_offset <= '0;
-      cur_taken <= '0;
-      cur_length <= '0;
-      cur_words <= '0;
       cur_mask <= '0;
-      cur_group_block <= 1'b0;
     end else begin
       finishing <= beat && stream_last;
       if (beat) begin
-        in_frame <= !stream_last;
-        cur_offset <= word_offset;
-        cur_group_block <= has_block;
-        cur_words <= words_next;
-        cur_length <= {words_next[8:0], beat_bytes[1:0]};
-        cur_format_error <= word_format_error;
-        cur_runt <= word_runt;
-        cur_oversize <= word_oversize;
-        cur_taken <= word_taken;
         if (take_block) begin
           cur_block <= granted_block;
         end
         if (first_beat) begin
-          cur_port <= new_port;
-          cur_class <= new_class;
-          cur_buffer <= new_buffer;
-          cur_buffers <= new_buffers;
-          cur_admitted <= new_admitted;
-          cur_timestamp <= stream_user[4];
-          cur_sequence <= new_sequence;
-          cur_limit <= new_limit;
-          cur_reserve <= new_reserve;
-          cur_first_block <= granted_block;
           cur_mask <= take_block ? (BLOCKS'(1) << granted_block) : '0;
         end else if (take_block) begin
           cur_mask <= cur_mask | (BLOCKS'(1) << granted_block);
@@ -475,16 +438,92 @@ module host_ingress
     end
   end
 
+  // state of the frame, on every beat
+  logic beat_clock;
+
+  clock_gate u_beat_gate (
+    .clk_in(clk),
+    .enable(beat),
+    .test_enable(scan_enable),
+    .clk_out(beat_clock)
+  );
+
+  always_ff @(posedge beat_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      in_frame <= 1'b0;
+      cur_format_error <= 1'b0;
+      cur_runt <= 1'b0;
+      cur_oversize <= 1'b0;
+      cur_offset <= '0;
+      cur_taken <= '0;
+      cur_length <= '0;
+      cur_words <= '0;
+      cur_group_block <= 1'b0;
+    end else if (beat) begin
+      in_frame <= !stream_last;
+      cur_offset <= word_offset;
+      cur_group_block <= has_block;
+      cur_words <= words_next;
+      cur_length <= {words_next[8:0], beat_bytes[1:0]};
+      cur_format_error <= word_format_error;
+      cur_runt <= word_runt;
+      cur_oversize <= word_oversize;
+      cur_taken <= word_taken;
+    end
+  end
+
+  // frame fields, on its first beat; the reservation's classes below share this clock
+  logic first_beat_clock;
+
+  clock_gate u_first_beat_gate (
+    .clk_in(clk),
+    .enable(first_beat),
+    .test_enable(scan_enable),
+    .clk_out(first_beat_clock)
+  );
+
+  always_ff @(posedge first_beat_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_port <= 1'b0;
+      cur_class <= '0;
+      cur_buffer <= 1'b0;
+      cur_buffers <= '0;
+      cur_admitted <= 1'b0;
+      cur_timestamp <= 1'b0;
+      cur_sequence <= '0;
+      cur_limit <= '0;
+      cur_reserve <= '0;
+      cur_first_block <= '0;
+    end else if (first_beat) begin
+      cur_port <= new_port;
+      cur_class <= new_class;
+      cur_buffer <= new_buffer;
+      cur_buffers <= new_buffers;
+      cur_admitted <= new_admitted;
+      cur_timestamp <= stream_user[4];
+      cur_sequence <= new_sequence;
+      cur_limit <= new_limit;
+      cur_reserve <= new_reserve;
+      cur_first_block <= granted_block;
+    end
+  end
+
   // reservation
+  always_ff @(posedge first_beat_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      reserve_classes <= '0;
+    end else if (first_beat) begin
+      reserve_classes <= CLASSES'(1) << new_class;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reserve_buffers <= '0;
-      reserve_classes <= '0;
       reserve_left <= '0;
     end else begin
       if (first_beat) begin
         reserve_buffers <= new_admitted ? new_buffers : 4'd0;
-        reserve_classes <= CLASSES'(1) << new_class;
       end else if (finishing) begin
         reserve_buffers <= '0;
       end
