@@ -6,6 +6,7 @@
 module mac_merge_tx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_enable,
 
   // configuration and status
   input  logic        tx_enable,
@@ -203,47 +204,90 @@ module mac_merge_tx (
     assign buffer_read_address[9*s +: 9] = {read_block[s], read_offset[s]};
     assign link_block[5*s +: 5] = read_block[s];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // read position
+    logic block_free;
+    logic position_clock;
+    logic free_clock;
+
+    // the block is freed once its last word has been requested
+    assign block_free = !taken && issue && (read_offset[s] == 4'd15 || words_left[s] == 9'd1);
+
+    clock_gate u_position_gate (
+      .clk_in(clk),
+      .enable(taken || issue),
+      .test_enable(scan_enable),
+      .clk_out(position_clock)
+    );
+
+    clock_gate u_free_gate (
+      .clk_in(clk),
+      .enable(block_free),
+      .test_enable(scan_enable),
+      .clk_out(free_clock)
+    );
+
+    always_ff @(posedge position_clock or negedge rst_n) begin
       if (!rst_n) begin
         read_block[s] <= '0;
         read_offset[s] <= '0;
         words_left[s] <= '0;
+      end else if (taken) begin
+        read_block[s] <= descriptor[24:20];
+        read_offset[s] <= '0;
+        words_left[s] <= 9'(({1'b0, length} + 12'd3) >> 2);
+      end else begin
+        read_offset[s] <= read_offset[s] + 1'b1;
+        words_left[s] <= words_left[s] - 1'b1;
+        if (read_offset[s] == 4'd15) begin
+          read_block[s] <= link_next[5*s +: 5];
+        end
+      end
+    end
+
+    always_ff @(posedge free_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        free_block[5*s +: 5] <= '0;
+        free_class[3*s +: 3] <= '0;
+      end else begin
+        free_block[5*s +: 5] <= read_block[s];
+        free_class[3*s +: 3] <= slot_class[s];
+      end
+    end
+
+    // word buffer, one clock gate per word
+    logic [WORDS-1:0] word_clock;
+
+    for (genvar i = 0; i < WORDS; i++) begin : g_word
+      clock_gate u_word_gate (
+        .clk_in(clk),
+        .enable(push && (word_write_pointer[s] == 2'(i))),
+        .test_enable(scan_enable),
+        .clk_out(word_clock[i])
+      );
+
+      always_ff @(posedge word_clock[i] or negedge rst_n) begin
+        if (!rst_n) begin
+          words[s][i] <= '0;
+        end else begin
+          words[s][i] <= buffer_read_data[32*s +: 32];
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
         in_flight[s] <= '0;
         word_count[s] <= '0;
         word_read_pointer[s] <= '0;
         word_write_pointer[s] <= '0;
         free_request[s] <= 1'b0;
-        free_block[5*s +: 5] <= '0;
-        free_class[3*s +: 3] <= '0;
-        for (int i = 0; i < WORDS; i++) begin
-          words[s][i] <= '0;
-        end
       end else begin
-        free_request[s] <= 1'b0;
-
-        if (taken) begin
-          read_block[s] <= descriptor[24:20];
-          read_offset[s] <= '0;
-          words_left[s] <= 9'(({1'b0, length} + 12'd3) >> 2);
-        end else if (issue) begin
-          read_offset[s] <= read_offset[s] + 1'b1;
-          words_left[s] <= words_left[s] - 1'b1;
-          if (read_offset[s] == 4'd15) begin
-            read_block[s] <= link_next[5*s +: 5];
-          end
-          // the block is freed once its last word has been requested
-          if (read_offset[s] == 4'd15 || words_left[s] == 9'd1) begin
-            free_request[s] <= 1'b1;
-            free_block[5*s +: 5] <= read_block[s];
-            free_class[3*s +: 3] <= slot_class[s];
-          end
-        end
+        free_request[s] <= block_free;
 
         in_flight[s] <= in_flight[s] + 2'(issue) - 2'(push);
         word_count[s] <= word_count[s] + 3'(push) - 3'(pop[s]);
 
         if (push) begin
-          words[s][word_write_pointer[s]] <= buffer_read_data[32*s +: 32];
           word_write_pointer[s] <= word_write_pointer[s] + 1'b1;
         end
         if (pop[s]) begin
@@ -436,38 +480,15 @@ module mac_merge_tx (
       started <= '0;
       aborted <= '0;
       slot_timestamp <= '0;
-      for (int s = 0; s < 2; s++) begin
-        slot_class[s] <= '0;
-        slot_sequence[s] <= '0;
-        data_left[s] <= '0;
-        remaining[s] <= '0;
-        lane[s] <= '0;
-        frame_bytes[s] <= '0;
-      end
       fragmenting <= 1'b0;
-      fragment_need <= '0;
       frame_number <= '0;
       frame_count <= '0;
       frag_count <= '0;
       draining <= 1'b0;
       in_body <= 1'b0;
       source <= SEND_EXPRESS;
-      zero_left <= '0;
       beat_valid <= 1'b0;
-      beat_header <= 1'b0;
-      beat_data <= '0;
-      beat_last <= 1'b0;
-      beat_mcrc <= 1'b0;
-      header_continuation <= 1'b0;
-      header_frag_count <= '0;
-      header_preemptable <= 1'b0;
-      header_event <= 1'b0;
-      header_class <= '0;
-      header_sequence <= '0;
-      header_timestamp_request <= 1'b0;
       final_loaded <= 1'b0;
-      final_aborted <= 1'b0;
-      final_bytes <= '0;
       tx_fragment_event <= 1'b0;
       tx_verify_event <= 1'b0;
       tx_respond_event <= 1'b0;
@@ -482,25 +503,13 @@ module mac_merge_tx (
         occupied[EXPRESS] <= 1'b1;
         started[EXPRESS] <= 1'b0;
         aborted[EXPRESS] <= 1'b0;
-        slot_class[EXPRESS] <= express_descriptor_class;
-        slot_sequence[EXPRESS] <= express_descriptor[7:0];
         slot_timestamp[EXPRESS] <= express_descriptor[8];
-        data_left[EXPRESS] <= express_length;
-        remaining[EXPRESS] <= (express_length < 11'd60) ? 11'd60 : express_length;
-        frame_bytes[EXPRESS] <= (express_length < 11'd60) ? 12'd64 : {1'b0, express_length} + 12'd4;
-        lane[EXPRESS] <= '0;
       end
       if (preempt_take) begin
         occupied[PREEMPT] <= 1'b1;
         started[PREEMPT] <= 1'b0;
         aborted[PREEMPT] <= 1'b0;
-        slot_class[PREEMPT] <= preempt_descriptor_class;
-        slot_sequence[PREEMPT] <= preempt_descriptor[7:0];
         slot_timestamp[PREEMPT] <= preempt_descriptor[8];
-        data_left[PREEMPT] <= preempt_length;
-        remaining[PREEMPT] <= (preempt_length < 11'd60) ? 11'd60 : preempt_length;
-        frame_bytes[PREEMPT] <= (preempt_length < 11'd60) ? 12'd64 : {1'b0, preempt_length} + 12'd4;
-        lane[PREEMPT] <= '0;
       end
 
       // A reset of the line side loses every frame that has started and is not finished.
@@ -530,104 +539,313 @@ module mac_merge_tx (
           // header beat
           if (start_any) begin
             beat_valid <= 1'b1;
-            beat_header <= 1'b1;
-            beat_last <= 1'b0;
-            beat_mcrc <= 1'b0;
-            header_continuation <= 1'b0;
-            header_frag_count <= smd_start(frag_count);
-            header_preemptable <= 1'b0;
-            header_event <= 1'b0;
-            header_class <= '0;
-            header_sequence <= '0;
-            header_timestamp_request <= 1'b0;
             in_body <= 1'b1;
           end
 
           if (start_express) begin
-            beat_data <= SFD;
-            header_event <= 1'b1;
-            header_class <= slot_class[EXPRESS];
-            header_sequence <= slot_sequence[EXPRESS];
-            header_timestamp_request <= slot_timestamp[EXPRESS];
             started[EXPRESS] <= 1'b1;
             source <= SEND_EXPRESS;
           end else if (start_respond || start_verify) begin
-            beat_data <= start_respond ? SMD_RESPOND : SMD_VERIFY;
-            zero_left <= 6'd60;
             source <= SEND_ZERO;
             tx_respond_event <= start_respond;
             tx_verify_event <= start_verify;
           end else if (start_preempt) begin
             source <= SEND_PREEMPT;
-            header_preemptable <= 1'b1;
-            fragment_need <= minimum_fragment;
             if (!resume) begin
-              // a new preemptable frame: SMD-S while preemption is active, otherwise a whole frame with SFD
-              beat_data <= preemption_active ? smd_start(frame_count) : SFD;
               fragmenting <= preemption_active;
               frame_number <= frame_count;
               if (preemption_active) begin
                 frame_count <= frame_count + 1'b1;
               end
               frag_count <= '0;
-              header_event <= 1'b1;
-              header_class <= slot_class[PREEMPT];
-              header_sequence <= slot_sequence[PREEMPT];
-              header_timestamp_request <= slot_timestamp[PREEMPT];
               started[PREEMPT] <= 1'b1;
               tx_fragment_event <= preemption_active;
             end else begin
-              beat_data <= smd_continuation(frame_number);
-              header_continuation <= 1'b1;
-              header_frag_count <= smd_start(frag_count);
               frag_count <= frag_count + 1'b1;
               tx_fragment_event <= 1'b1;
             end
           end
         end else if (source == SEND_ZERO) begin
           beat_valid <= 1'b1;
-          beat_header <= 1'b0;
-          beat_data <= 8'h00;
-          beat_last <= zero_left == 6'd1;
-          beat_mcrc <= 1'b1;
-          zero_left <= zero_left - 1'b1;
           if (zero_left == 6'd1) begin
             in_body <= 1'b0;
           end
         end else if (have_byte) begin
           // data beat of the express or preemptable frame
           beat_valid <= 1'b1;
-          beat_header <= 1'b0;
-          beat_data <= next_byte;
-          beat_last <= frame_end || cut;
-          beat_mcrc <= cut && !frame_end;
-          if (sender_preempt && fragment_need != '0) begin
-            fragment_need <= fragment_need - 1'b1;
-          end
           if (frame_end || cut) begin
             in_body <= 1'b0;
           end
           if (frame_end) begin
             final_loaded <= 1'b1;
-            final_aborted <= (sender_preempt ? aborted[PREEMPT] : aborted[EXPRESS]) || fifo_line_down;
-            final_bytes <= sender_preempt ? frame_bytes[PREEMPT] : frame_bytes[EXPRESS];
           end
         end
       end
 
-      // byte counters of each slot
+      // slot ends
       for (int s = 0; s < 2; s++) begin
+        if (advance[s] && slot_frame_end[s]) begin
+          occupied[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // slot fields, loaded at the take, and byte counters of each slot
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic        taken;
+    logic [2:0]  take_class;
+    logic [7:0]  take_sequence;
+    logic [10:0] length;
+    logic        take_clock;
+    logic        count_clock;
+
+    assign taken = (s == EXPRESS) ? express_take : preempt_take;
+    assign take_class = (s == EXPRESS) ? express_descriptor_class : preempt_descriptor_class;
+    assign take_sequence = (s == EXPRESS) ? express_descriptor[7:0] : preempt_descriptor[7:0];
+    assign length = (s == EXPRESS) ? express_length : preempt_length;
+
+    clock_gate u_take_gate (
+      .clk_in(clk),
+      .enable(taken),
+      .test_enable(scan_enable),
+      .clk_out(take_clock)
+    );
+
+    clock_gate u_count_gate (
+      .clk_in(clk),
+      .enable(taken || advance[s]),
+      .test_enable(scan_enable),
+      .clk_out(count_clock)
+    );
+
+    always_ff @(posedge take_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_class[s] <= '0;
+        slot_sequence[s] <= '0;
+        frame_bytes[s] <= '0;
+      end else begin
+        slot_class[s] <= take_class;
+        slot_sequence[s] <= take_sequence;
+        frame_bytes[s] <= (length < 11'd60) ? 12'd64 : {1'b0, length} + 12'd4;
+      end
+    end
+
+    always_ff @(posedge count_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        data_left[s] <= '0;
+        remaining[s] <= '0;
+        lane[s] <= '0;
+      end else begin
+        if (taken) begin
+          data_left[s] <= length;
+          remaining[s] <= (length < 11'd60) ? 11'd60 : length;
+          lane[s] <= '0;
+        end
         if (advance[s]) begin
           remaining[s] <= remaining[s] - 1'b1;
           lane[s] <= lane[s] + 1'b1;
           if (data_left[s] != '0) begin
             data_left[s] <= data_left[s] - 1'b1;
           end
-          if (slot_frame_end[s]) begin
-            occupied[s] <= 1'b0;
-          end
         end
       end
+    end
+  end
+
+  // header fields, loaded with each header beat
+  logic header_clock;
+
+  clock_gate u_header_gate (
+    .clk_in(clk),
+    .enable(launch && start_any),
+    .test_enable(scan_enable),
+    .clk_out(header_clock)
+  );
+
+  always_ff @(posedge header_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      header_continuation <= 1'b0;
+      header_frag_count <= '0;
+      header_preemptable <= 1'b0;
+      header_event <= 1'b0;
+      header_class <= '0;
+      header_sequence <= '0;
+      header_timestamp_request <= 1'b0;
+    end else begin
+      header_continuation <= 1'b0;
+      header_frag_count <= smd_start(frag_count);
+      header_preemptable <= 1'b0;
+      header_event <= 1'b0;
+      header_class <= '0;
+      header_sequence <= '0;
+      header_timestamp_request <= 1'b0;
+      if (start_express) begin
+        header_event <= 1'b1;
+        header_class <= slot_class[EXPRESS];
+        header_sequence <= slot_sequence[EXPRESS];
+        header_timestamp_request <= slot_timestamp[EXPRESS];
+      end else if (!(start_respond || start_verify) && start_preempt) begin
+        header_preemptable <= 1'b1;
+        if (!resume) begin
+          header_event <= 1'b1;
+          header_class <= slot_class[PREEMPT];
+          header_sequence <= slot_sequence[PREEMPT];
+          header_timestamp_request <= slot_timestamp[PREEMPT];
+        end else begin
+          header_continuation <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // beat contents, loaded with every beat
+  logic beat_load;
+  logic beat_clock;
+
+  assign beat_load = load && (in_body ? (source == SEND_ZERO || have_byte) : start_any);
+
+  clock_gate u_beat_gate (
+    .clk_in(clk),
+    .enable(beat_load),
+    .test_enable(scan_enable),
+    .clk_out(beat_clock)
+  );
+
+  always_ff @(posedge beat_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_header <= 1'b0;
+      beat_data <= '0;
+      beat_last <= 1'b0;
+      beat_mcrc <= 1'b0;
+    end else if (!in_body) begin
+      beat_header <= 1'b1;
+      beat_last <= 1'b0;
+      beat_mcrc <= 1'b0;
+      if (start_express) begin
+        beat_data <= SFD;
+      end else if (start_respond || start_verify) begin
+        beat_data <= start_respond ? SMD_RESPOND : SMD_VERIFY;
+      end else if (!resume) begin
+        // a new preemptable frame: SMD-S while preemption is active, otherwise a whole frame with SFD
+        beat_data <= preemption_active ? smd_start(frame_count) : SFD;
+      end else begin
+        beat_data <= smd_continuation(frame_number);
+      end
+    end else if (source == SEND_ZERO) begin
+      beat_header <= 1'b0;
+      beat_data <= 8'h00;
+      beat_last <= zero_left == 6'd1;
+      beat_mcrc <= 1'b1;
+    end else begin
+      beat_header <= 1'b0;
+      beat_data <= next_byte;
+      beat_last <= frame_end || cut;
+      beat_mcrc <= cut && !frame_end;
+    end
+  end
+
+  // zero bytes left of a verify or respond mPacket
+  logic zero_load;
+  logic zero_clock;
+
+  assign zero_load = (launch && !start_express && (start_respond || start_verify))
+                     || (load && in_body && source == SEND_ZERO);
+
+  clock_gate u_zero_gate (
+    .clk_in(clk),
+    .enable(zero_load),
+    .test_enable(scan_enable),
+    .clk_out(zero_clock)
+  );
+
+  always_ff @(posedge zero_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      zero_left <= '0;
+    end else if (!in_body) begin
+      zero_left <= 6'd60;
+    end else begin
+      zero_left <= zero_left - 1'b1;
+    end
+  end
+
+  // bytes still owed to the current fragment before a cut
+  logic need_load;
+  logic need_clock;
+
+  assign need_load = (launch && start_preempt) || (load && sender_preempt && have_byte && fragment_need != '0);
+
+  clock_gate u_need_gate (
+    .clk_in(clk),
+    .enable(need_load),
+    .test_enable(scan_enable),
+    .clk_out(need_clock)
+  );
+
+  always_ff @(posedge need_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      fragment_need <= '0;
+    end else if (!in_body) begin
+      fragment_need <= minimum_fragment;
+    end else begin
+      fragment_need <= fragment_need - 1'b1;
+    end
+  end
+
+  // a frame's figures at its last byte
+  logic final_load;
+  logic final_clock;
+
+  assign final_load = load && in_body && source != SEND_ZERO && have_byte && frame_end;
+
+  clock_gate u_final_gate (
+    .clk_in(clk),
+    .enable(final_load),
+    .test_enable(scan_enable),
+    .clk_out(final_clock)
+  );
+
+  always_ff @(posedge final_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      final_aborted <= 1'b0;
+      final_bytes <= '0;
+    end else begin
+      final_aborted <= (sender_preempt ? aborted[PREEMPT] : aborted[EXPRESS]) || fifo_line_down;
+      final_bytes <= sender_preempt ? frame_bytes[PREEMPT] : frame_bytes[EXPRESS];
+    end
+  end
+
+  // frame byte counts on their way to the counters
+  logic pending_clock;
+  logic report_clock;
+
+  clock_gate u_pending_gate (
+    .clk_in(clk),
+    .enable(final_loaded),
+    .test_enable(scan_enable),
+    .clk_out(pending_clock)
+  );
+
+  clock_gate u_report_gate (
+    .clk_in(clk),
+    .enable(count_pending && packet_sent),
+    .test_enable(scan_enable),
+    .clk_out(report_clock)
+  );
+
+  always_ff @(posedge pending_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      count_bytes <= '0;
+    end else begin
+      count_bytes <= final_bytes;
+    end
+  end
+
+  always_ff @(posedge report_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_frame_bytes <= '0;
+    end else begin
+      tx_frame_bytes <= count_bytes;
     end
   end
 
@@ -636,9 +854,7 @@ module mac_merge_tx (
     if (!rst_n) begin
       count_pending <= 1'b0;
       count_aborted <= 1'b0;
-      count_bytes <= '0;
       tx_frame_event <= 1'b0;
-      tx_frame_bytes <= '0;
       tx_aborted_event <= 1'b0;
       abort_owed <= 1'b0;
     end else begin
@@ -647,7 +863,6 @@ module mac_merge_tx (
       if (final_loaded) begin
         count_pending <= 1'b1;
         count_aborted <= final_aborted;
-        count_bytes <= final_bytes;
       end else if (count_pending && fifo_line_down) begin
         count_aborted <= 1'b1;
       end
@@ -656,7 +871,6 @@ module mac_merge_tx (
         count_pending <= 1'b0;
         tx_frame_event <= !count_aborted && !fifo_line_down;
         tx_aborted_event <= count_aborted || fifo_line_down;
-        tx_frame_bytes <= count_bytes;
         abort_owed <= abort_owed || drain_done;
       end else begin
         tx_aborted_event <= abort_owed || drain_done;

@@ -462,6 +462,7 @@ module tsn_port
   mac_merge_tx u_mac_merge_tx (
     .clk(clk_core),
     .rst_n(rst_core_n),
+    .scan_enable(scan_enable),
     .tx_enable(tx_enable),
     .merge_enable(merge_enable),
     .verify_enable(verify_enable),
