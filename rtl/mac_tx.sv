@@ -6,6 +6,7 @@
 module mac_tx (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_enable,
 
   // from mac_merge_tx
   input  logic       beat_valid,
@@ -115,21 +116,48 @@ module mac_tx (
   assign packet_sent = (state == CHECK) && fifo_ready && (count[1:0] == 2'd3);
   assign pending_bytes = remaining;
 
-  // sequencer
-  always_ff @(posedge clk or negedge rst_n) begin
+  // header fields
+  logic header_load;
+  logic header_clock;
+
+  assign header_load = (state == IDLE) && beat_valid && beat_header;
+
+  clock_gate u_header_gate (
+    .clk_in(clk),
+    .enable(header_load),
+    .test_enable(scan_enable),
+    .clk_out(header_clock)
+  );
+
+  always_ff @(posedge header_clock or negedge rst_n) begin
     if (!rst_n) begin
-      state <= IDLE;
-      count <= '0;
       smd <= '0;
       continuation <= 1'b0;
       frag_count <= '0;
       preemptable <= 1'b0;
       sfd_event <= 1'b0;
-      end_mcrc <= 1'b0;
-      remaining <= '0;
       fifo_class <= '0;
       fifo_sequence <= '0;
       fifo_timestamp_request <= 1'b0;
+    end else begin
+      smd <= beat_data;
+      continuation <= header_continuation;
+      frag_count <= header_frag_count;
+      preemptable <= header_preemptable;
+      sfd_event <= header_event;
+      fifo_class <= header_class;
+      fifo_sequence <= header_sequence;
+      fifo_timestamp_request <= header_timestamp_request;
+    end
+  end
+
+  // sequencer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      count <= '0;
+      end_mcrc <= 1'b0;
+      remaining <= '0;
     end else begin
       if (fifo_valid && fifo_ready && (state != DATA)) begin
         remaining <= remaining - 1'b1;
@@ -138,14 +166,6 @@ module mac_tx (
       case (state)
         IDLE: begin
           if (beat_valid && beat_header) begin
-            smd <= beat_data;
-            continuation <= header_continuation;
-            frag_count <= header_frag_count;
-            preemptable <= header_preemptable;
-            sfd_event <= header_event;
-            fifo_class <= header_class;
-            fifo_sequence <= header_sequence;
-            fifo_timestamp_request <= header_timestamp_request;
             count <= header_continuation ? 3'd5 : 3'd6;
             remaining <= 4'd12;
             state <= PREAMBLE;
@@ -193,25 +213,49 @@ module mac_tx (
     end
   end
 
-  // CRC registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // CRC registers, each behind its own clock gate
+  // The gate enables carry fifo_ready through data_accept, the latest input of this unit at synthesis.
+  logic crc_start;
+  logic express_crc_load;
+  logic preempt_crc_load;
+  logic express_crc_clock;
+  logic preempt_crc_clock;
+
+  assign crc_start = (state == IDLE) && beat_valid && beat_header && !header_continuation;
+  assign express_crc_load = crc_start ? !header_preemptable : data_accept && !preemptable;
+  assign preempt_crc_load = crc_start ? header_preemptable : data_accept && preemptable;
+
+  clock_gate u_express_crc_gate (
+    .clk_in(clk),
+    .enable(express_crc_load),
+    .test_enable(scan_enable),
+    .clk_out(express_crc_clock)
+  );
+
+  clock_gate u_preempt_crc_gate (
+    .clk_in(clk),
+    .enable(preempt_crc_load),
+    .test_enable(scan_enable),
+    .clk_out(preempt_crc_clock)
+  );
+
+  always_ff @(posedge express_crc_clock or negedge rst_n) begin
     if (!rst_n) begin
       express_crc <= CRC_INITIAL;
+    end else if (crc_start) begin
+      express_crc <= CRC_INITIAL;
+    end else begin
+      express_crc <= crc_next;
+    end
+  end
+
+  always_ff @(posedge preempt_crc_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      preempt_crc <= CRC_INITIAL;
+    end else if (crc_start) begin
       preempt_crc <= CRC_INITIAL;
     end else begin
-      if ((state == IDLE) && beat_valid && beat_header && !header_continuation) begin
-        if (header_preemptable) begin
-          preempt_crc <= CRC_INITIAL;
-        end else begin
-          express_crc <= CRC_INITIAL;
-        end
-      end else if (data_accept) begin
-        if (preemptable) begin
-          preempt_crc <= crc_next;
-        end else begin
-          express_crc <= crc_next;
-        end
-      end
+      preempt_crc <= crc_next;
     end
   end
 

@@ -540,6 +540,7 @@ module tsn_port
   mac_tx u_mac_tx (
     .clk(clk_core),
     .rst_n(rst_core_n),
+    .scan_enable(scan_enable),
     .beat_valid(beat_valid),
     .beat_ready(beat_ready),
     .beat_header(beat_header),
