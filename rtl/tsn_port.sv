@@ -581,6 +581,7 @@ module tsn_port
   ) u_tx_fifo (
     .clk_write(clk_core),
     .rst_write_n(rst_core_n),
+    .scan_enable(scan_enable),
     .write_domain_ready(core_ready),
     .write_valid(mac_fifo_valid),
     .write_ready(mac_fifo_ready),

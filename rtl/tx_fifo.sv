@@ -10,6 +10,7 @@ module tx_fifo #(
   // core side
   input  logic                clk_write,
   input  logic                rst_write_n,
+  input  logic                scan_enable,
   input  logic                write_domain_ready,
   input  logic                write_valid,
   output logic                write_ready,
@@ -150,9 +151,28 @@ module tx_fifo #(
   assign write_end_popped = write_end_pending & (read_binary_held == end_pointer);
   assign write_end_followed = write_end_pending & (write_pointer != end_pointer);
 
-  always_ff @(posedge clk_write or negedge rst_write_n) begin
+  logic end_load;
+  logic end_clock;
+
+  assign end_load = !line_in_reset && store && write_last;
+
+  clock_gate u_end_gate (
+    .clk_in(clk_write),
+    .enable(end_load),
+    .test_enable(scan_enable),
+    .clk_out(end_clock)
+  );
+
+  always_ff @(posedge end_clock or negedge rst_write_n) begin
     if (!rst_write_n) begin
       end_pointer <= '0;
+    end else begin
+      end_pointer <= write_pointer_next;
+    end
+  end
+
+  always_ff @(posedge clk_write or negedge rst_write_n) begin
+    if (!rst_write_n) begin
       write_end_pending <= 1'b0;
       read_binary_last <= '0;
       write_line_sending <= 1'b0;
@@ -161,7 +181,6 @@ module tx_fifo #(
       if (line_in_reset) begin
         write_end_pending <= 1'b0;
       end else if (store && write_last) begin
-        end_pointer <= write_pointer_next;
         write_end_pending <= 1'b1;
       end else if (write_end_popped) begin
         write_end_pending <= 1'b0;
@@ -176,31 +195,52 @@ module tx_fifo #(
     end
   end
 
-  // storage
-  always_ff @(posedge clk_write or negedge rst_write_n) begin
-    if (!rst_write_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
+  // storage, one clock gate per entry
+  // The gate enables carry write_ready (the full check), the latest input of this unit at synthesis.
+  logic [DEPTH-1:0] entry_load;
+  logic [DEPTH-1:0] entry_clock;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry_gate
+    assign entry_load[i] = store && (write_pointer[DEPTH_BITS-1:0] == DEPTH_BITS'(i));
+
+    clock_gate u_entry_gate (
+      .clk_in(clk_write),
+      .enable(entry_load[i]),
+      .test_enable(scan_enable),
+      .clk_out(entry_clock[i])
+    );
+
+    always_ff @(posedge entry_clock[i] or negedge rst_write_n) begin
+      if (!rst_write_n) begin
         entries[i] <= '0;
-      end
-    end else begin
-      if (store) begin
-        entries[write_pointer[DEPTH_BITS-1:0]] <= {write_sfd, write_last, write_data};
+      end else begin
+        entries[i] <= {write_sfd, write_last, write_data};
       end
     end
   end
 
   // SFD fields of the byte in flight
-  always_ff @(posedge clk_write or negedge rst_write_n) begin
+  logic sfd_load;
+  logic sfd_clock;
+
+  assign sfd_load = store && write_sfd;
+
+  clock_gate u_sfd_gate (
+    .clk_in(clk_write),
+    .enable(sfd_load),
+    .test_enable(scan_enable),
+    .clk_out(sfd_clock)
+  );
+
+  always_ff @(posedge sfd_clock or negedge rst_write_n) begin
     if (!rst_write_n) begin
       tx_sfd_class <= '0;
       tx_sfd_sequence <= '0;
       tx_sfd_timestamp_request <= 1'b0;
     end else begin
-      if (store && write_sfd) begin
-        tx_sfd_class <= write_class;
-        tx_sfd_sequence <= write_sequence;
-        tx_sfd_timestamp_request <= write_timestamp_request;
-      end
+      tx_sfd_class <= write_class;
+      tx_sfd_sequence <= write_sequence;
+      tx_sfd_timestamp_request <= write_timestamp_request;
     end
   end
 
