@@ -5,6 +5,7 @@
 module mac_rx (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_enable,
 
   // rx_fifo read side
   input  logic       fifo_valid,
@@ -134,10 +135,46 @@ module mac_rx (
   assign take = fifo_read && !fifo_flush;
   assign shift_out = take && (state == DATA) && (held_count == 3'd4);
 
+  // holdback and output byte
+  logic held_load;
+  logic held_clock;
+  logic byte_clock;
+
+  assign held_load = !(fifo_flush || cut) && (state == DATA) && take;
+
+  clock_gate u_held_gate (
+    .clk_in(clk),
+    .enable(held_load),
+    .test_enable(scan_enable),
+    .clk_out(held_clock)
+  );
+
+  clock_gate u_byte_gate (
+    .clk_in(clk),
+    .enable(shift_out),
+    .test_enable(scan_enable),
+    .clk_out(byte_clock)
+  );
+
+  always_ff @(posedge held_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= '0;
+    end else begin
+      held <= {held[23:0], fifo_data};
+    end
+  end
+
+  always_ff @(posedge byte_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      data_byte <= '0;
+    end else begin
+      data_byte <= held[31:24];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= HUNT;
-      held <= '0;
       held_count <= '0;
       preemptable <= 1'b0;
       line_error <= 1'b0;
@@ -147,7 +184,6 @@ module mac_rx (
       packet_frag_count <= '0;
       packet_frag_valid <= 1'b0;
       data_valid <= 1'b0;
-      data_byte <= '0;
       packet_end <= 1'b0;
       packet_fcs_ok <= 1'b0;
       packet_mcrc_ok <= 1'b0;
@@ -161,7 +197,6 @@ module mac_rx (
 
       if (shift_out) begin
         data_valid <= 1'b1;
-        data_byte <= held[31:24];
       end
 
       if (fifo_flush || cut) begin
@@ -208,7 +243,6 @@ module mac_rx (
 
           DATA: begin
             if (take) begin
-              held <= {held[23:0], fifo_data};
               if (held_count != 3'd4) begin
                 held_count <= held_count + 1'b1;
               end
@@ -253,22 +287,45 @@ module mac_rx (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic express_crc_load;
+  logic preempt_crc_load;
+  logic express_crc_clock;
+  logic preempt_crc_clock;
+
+  assign preempt_crc_load = restart_preempt || (!restart_express && data_valid && preemptable);
+  assign express_crc_load = !restart_preempt && (restart_express || (data_valid && !preemptable));
+
+  clock_gate u_express_crc_gate (
+    .clk_in(clk),
+    .enable(express_crc_load),
+    .test_enable(scan_enable),
+    .clk_out(express_crc_clock)
+  );
+
+  clock_gate u_preempt_crc_gate (
+    .clk_in(clk),
+    .enable(preempt_crc_load),
+    .test_enable(scan_enable),
+    .clk_out(preempt_crc_clock)
+  );
+
+  always_ff @(posedge express_crc_clock or negedge rst_n) begin
     if (!rst_n) begin
       express_crc <= CRC_INITIAL;
+    end else if (restart_express) begin
+      express_crc <= CRC_INITIAL;
+    end else begin
+      express_crc <= crc_next;
+    end
+  end
+
+  always_ff @(posedge preempt_crc_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      preempt_crc <= CRC_INITIAL;
+    end else if (restart_preempt) begin
       preempt_crc <= CRC_INITIAL;
     end else begin
-      if (restart_preempt) begin
-        preempt_crc <= CRC_INITIAL;
-      end else if (restart_express) begin
-        express_crc <= CRC_INITIAL;
-      end else if (data_valid) begin
-        if (preemptable) begin
-          preempt_crc <= crc_next;
-        end else begin
-          express_crc <= crc_next;
-        end
-      end
+      preempt_crc <= crc_next;
     end
   end
 

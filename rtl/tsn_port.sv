@@ -712,6 +712,7 @@ module tsn_port
   mac_rx u_mac_rx (
     .clk(clk_core),
     .rst_n(rst_core_n),
+    .scan_enable(scan_enable),
     .fifo_valid(rx_fifo_valid),
     .fifo_read(rx_fifo_read),
     .fifo_data(rx_fifo_data),
