@@ -179,6 +179,84 @@ module mac_merge_rx (
     end
   end
 
+  // word assembly of each context
+  logic [1:0] context_load;
+  logic [1:0] context_clock;
+
+  for (genvar c = 0; c < 2; c++) begin : g_context
+    logic context_start;
+    logic context_byte;
+
+    assign context_start = packet_start && (packet_kind == ((c == 0) ? KIND_EXPRESS : KIND_START));
+    assign context_byte = data_valid && accept && (packet_context == 1'(c));
+    assign context_load[c] = context_start || context_byte;
+
+    clock_gate u_context_gate (
+      .clk_in(clk),
+      .enable(context_load[c]),
+      .test_enable(scan_enable),
+      .clk_out(context_clock[c])
+    );
+
+    always_ff @(posedge context_clock[c] or negedge rst_n) begin
+      if (!rst_n) begin
+        partial[c] <= '0;
+        partial_count[c] <= '0;
+        length[c] <= '0;
+      end else begin
+        if (context_start) begin
+          partial_count[c] <= '0;
+          length[c] <= '0;
+        end
+        if (context_byte) begin
+          length[c] <= length[c] + 1'b1;
+          partial_count[c] <= partial_count[c] + 1'b1;
+          for (int b = 0; b < 3; b++) begin
+            if (partial_count[c] == 2'(b)) begin
+              partial[c][8*b +: 8] <= data_byte;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // outgoing word, a full one or the rest at a good frame end
+  // The gate enable carries the oversize check on length, one of the later paths of this unit at synthesis.
+  logic express_rest;
+  logic preempt_rest;
+  logic word_load;
+  logic word_clock;
+
+  assign express_rest = packet_end && open && (kind == KIND_EXPRESS) && accept && !line_reset
+                        && (partial_count[0] != '0);
+  assign preempt_rest = packet_end && open && ((kind == KIND_START) || (kind == KIND_CONTINUATION)) && accept
+                        && !line_reset && !packet_error && !packet_mcrc_ok && packet_fcs_ok && (partial_count[1] != '0);
+  assign word_load = (word_complete && !oversize) || express_rest || preempt_rest;
+
+  clock_gate u_word_gate (
+    .clk_in(clk),
+    .enable(word_load),
+    .test_enable(scan_enable),
+    .clk_out(word_clock)
+  );
+
+  always_ff @(posedge word_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_word_data <= '0;
+      rx_word_bytes <= '0;
+    end else if (express_rest) begin
+      rx_word_data <= {8'd0, partial[0]};
+      rx_word_bytes <= {1'b0, partial_count[0]};
+    end else if (preempt_rest) begin
+      rx_word_data <= {8'd0, partial[1]};
+      rx_word_bytes <= {1'b0, partial_count[1]};
+    end else begin
+      rx_word_data <= {data_byte, partial[packet_context]};
+      rx_word_bytes <= 3'd4;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       open <= 1'b0;
@@ -189,15 +267,8 @@ module mac_merge_rx (
       preempt_number <= '0;
       preempt_expect <= '0;
       first_word <= '0;
-      for (int c = 0; c < 2; c++) begin
-        partial[c] <= '0;
-        partial_count[c] <= '0;
-        length[c] <= '0;
-      end
       rx_word_valid <= 1'b0;
       rx_word_context <= 1'b0;
-      rx_word_data <= '0;
-      rx_word_bytes <= '0;
       rx_frame_start <= 1'b0;
       rx_frame_end <= 1'b0;
       rx_frame_ok <= 1'b0;
@@ -243,8 +314,6 @@ module mac_merge_rx (
           KIND_EXPRESS: begin
             packet_context <= 1'b0;
             accept <= rx_enable;
-            partial_count[0] <= '0;
-            length[0] <= '0;
             first_word[0] <= 1'b1;
           end
 
@@ -261,8 +330,6 @@ module mac_merge_rx (
             preempt_number <= packet_number;
             preempt_expect <= '0;
             accept <= rx_enable;
-            partial_count[1] <= '0;
-            length[1] <= '0;
             first_word[1] <= 1'b1;
           end
 
@@ -295,13 +362,6 @@ module mac_merge_rx (
 
       // data bytes into words
       if (data_valid && accept) begin
-        length[packet_context] <= length[packet_context] + 1'b1;
-        partial_count[packet_context] <= partial_count[packet_context] + 1'b1;
-        for (int b = 0; b < 3; b++) begin
-          if (partial_count[packet_context] == 2'(b)) begin
-            partial[packet_context][8*b +: 8] <= data_byte;
-          end
-        end
         if (oversize) begin
           // longer than 1,518 bytes without FCS: drop it now, the rest of the packet is ignored
           accept <= 1'b0;
@@ -314,8 +374,6 @@ module mac_merge_rx (
         end else if (word_complete) begin
           rx_word_valid <= 1'b1;
           rx_word_context <= packet_context;
-          rx_word_data <= {data_byte, partial[packet_context]};
-          rx_word_bytes <= 3'd4;
           rx_frame_start <= first_word[packet_context];
           first_word[packet_context] <= 1'b0;
         end
@@ -338,8 +396,6 @@ module mac_merge_rx (
                 rx_crc_error_event <= !short_frame && (!packet_fcs_ok || packet_error);
                 if (partial_count[0] != '0) begin
                   rx_word_valid <= 1'b1;
-                  rx_word_data <= {8'd0, partial[0]};
-                  rx_word_bytes <= {1'b0, partial_count[0]};
                   rx_frame_start <= first_word[0];
                 end
               end
@@ -364,8 +420,6 @@ module mac_merge_rx (
                 rx_assembly_ok_event <= !short_frame;
                 if (partial_count[1] != '0) begin
                   rx_word_valid <= 1'b1;
-                  rx_word_data <= {8'd0, partial[1]};
-                  rx_word_bytes <= {1'b0, partial_count[1]};
                   rx_frame_start <= first_word[1];
                 end
               end else begin
