@@ -292,23 +292,39 @@ module rx_writer #(
     if (!rst_n) begin
       job_staged <= 1'b0;
       job_staged_entry <= '0;
-      job_write_pointer <= '0;
       job_read_pointer <= '0;
       job_count <= '0;
-      for (int i = 0; i < JOB_DEPTH; i++) begin
-        job_entries[i] <= '0;
-      end
     end else begin
       job_staged <= job_enter;
       job_staged_entry <= job_entry;
-      if (job_staged) begin
-        job_entries[job_write_pointer] <= job_staged_entry;
-        job_write_pointer <= job_write_pointer + 2'd1;
-      end
       if (job_pop) begin
         job_read_pointer <= job_read_pointer + 2'd1;
       end
       job_count <= job_count + {2'b0, job_staged} - {2'b0, job_pop};
+    end
+  end
+
+  // queue entries
+  logic job_clock;
+
+  clock_gate u_job_gate (
+    .clk_in(clk),
+    .enable(job_staged),
+    .test_enable(scan_enable),
+    .clk_out(job_clock)
+  );
+
+  always_ff @(posedge job_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      job_write_pointer <= '0;
+      for (int i = 0; i < JOB_DEPTH; i++) begin
+        job_entries[i] <= '0;
+      end
+    end else begin
+      if (job_staged) begin
+        job_entries[job_write_pointer] <= job_staged_entry;
+        job_write_pointer <= job_write_pointer + 2'd1;
+      end
     end
   end
 
@@ -334,8 +350,6 @@ module rx_writer #(
     if (!rst_n) begin
       walker_active <= 1'b0;
       walker_skip <= 1'b0;
-      walker_block <= '0;
-      walker_last <= '0;
       free2_request <= 1'b0;
       free2_block <= '0;
     end else begin
@@ -344,14 +358,35 @@ module rx_writer #(
       if (job_pop) begin
         walker_active <= 1'b1;
         walker_skip <= job_head[10];
-        walker_block <= job_head[9:5];
-        walker_last <= job_head[4:0];
       end else if (walker_active) begin
         walker_skip <= 1'b0;
-        walker_block <= link2_next;
         if (walker_block == walker_last) begin
           walker_active <= 1'b0;
         end
+      end
+    end
+  end
+
+  // walk position
+  logic walker_clock;
+
+  clock_gate u_walker_gate (
+    .clk_in(clk),
+    .enable(job_pop || walker_active),
+    .test_enable(scan_enable),
+    .clk_out(walker_clock)
+  );
+
+  always_ff @(posedge walker_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      walker_block <= '0;
+      walker_last <= '0;
+    end else begin
+      if (job_pop) begin
+        walker_block <= job_head[9:5];
+        walker_last <= job_head[4:0];
+      end else if (walker_active) begin
+        walker_block <= link2_next;
       end
     end
   end
@@ -457,7 +492,17 @@ module rx_writer #(
   assign link_from = current_block[c];
   assign link_to = new_block;
 
-  // context registers
+  // load conditions of the context registers
+  logic verdict_load;
+  logic start_load;
+  logic word_load;
+
+  assign verdict_load = verdict_valid & lookup_pending[verdict_context] & !(drop_cancel & c == verdict_context)
+                        & !(cancel_other & verdict_context);
+  assign start_load = !in_kill & in_start;
+  assign word_load = !in_kill & !in_start & continuing & !word_drop;
+
+  // context flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       open <= '0;
@@ -465,40 +510,13 @@ module rx_writer #(
       waiting <= '0;
       filtered <= '0;
       lookup_pending <= '0;
-      verdict_seen <= '0;
-      pass <= '0;
-      matched <= '0;
-      ipv_enable <= '0;
       header_low_pending <= '0;
       header_high_pending <= '0;
-      for (int k = 0; k < 2; k++) begin
-        first_block[k] <= '0;
-        current_block[k] <= '0;
-        offset[k] <= '0;
-        length[k] <= '0;
-        remaining[k] <= '0;
-        word_count[k] <= '0;
-        key_word0[k] <= '0;
-        key_word1[k] <= '0;
-        frame_class[k] <= '0;
-        seconds_high[k] <= '0;
-        stream[k] <= '0;
-        color[k] <= '0;
-        ipv[k] <= '0;
-      end
     end else begin
 
       // verdicts, unless the lookup is cancelled in this cycle
-      if (verdict_valid && lookup_pending[verdict_context] && !(drop_cancel && c == verdict_context)
-          && !(cancel_other && verdict_context)) begin
+      if (verdict_load) begin
         lookup_pending[verdict_context] <= 1'b0;
-        verdict_seen[verdict_context] <= 1'b1;
-        pass[verdict_context] <= verdict_pass;
-        matched[verdict_context] <= verdict_matched;
-        stream[verdict_context] <= verdict_stream;
-        color[verdict_context] <= verdict_color;
-        ipv_enable[verdict_context] <= verdict_ipv_enable;
-        ipv[verdict_context] <= verdict_ipv;
       end
 
       // header writer
@@ -547,20 +565,6 @@ module rx_writer #(
         header_high_pending[c] <= 1'b0;
         filtered[c] <= 1'b0;
         lookup_pending[c] <= 1'b0;
-        verdict_seen[c] <= 1'b0;
-        pass[c] <= 1'b0;
-        matched[c] <= 1'b0;
-        stream[c] <= '0;
-        color[c] <= '0;
-        ipv_enable[c] <= 1'b0;
-        seconds_high[c] <= timestamp[c][79:64];
-        word_count[c] <= 3'd1;
-        key_word0[c] <= in_data;
-        length[c] <= {8'd0, in_bytes};
-        remaining[c] <= 11'(MAX_LENGTH) - {8'd0, in_bytes};
-        first_block[c] <= handover_own ? first_block[c] : new_block;
-        current_block[c] <= handover_own ? first_block[c] : new_block;
-        offset[c] <= 4'd5;
       end else if (continuing) begin
         if (word_drop) begin
           discard[c] <= 1'b1;
@@ -568,24 +572,9 @@ module rx_writer #(
           if (drop_cancel) begin
             lookup_pending[c] <= 1'b0;
           end
-        end else begin
-          length[c] <= length_sum;
-          remaining[c] <= remaining_next;
-          offset[c] <= offset[c] + 4'd1;
-          if (offset[c] == 4'd0) begin
-            current_block[c] <= new_block;
-          end
-          if (word_count[c] != 3'd4) begin
-            word_count[c] <= word_count[c] + 3'd1;
-          end
-          if (word_count[c] == 3'd1) begin
-            key_word1[c] <= in_data[15:0];
-          end
-          if (key_ready) begin
-            frame_class[c] <= key_class;
-            filtered[c] <= filter_enable;
-            lookup_pending[c] <= filter_enable;
-          end
+        end else if (key_ready) begin
+          filtered[c] <= filter_enable;
+          lookup_pending[c] <= filter_enable;
         end
       end
 
@@ -594,6 +583,122 @@ module rx_writer #(
         discard[c] <= 1'b0;
         if (end_ok) begin
           waiting[c] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // verdict of each context
+  logic verdict_clock;
+
+  clock_gate u_verdict_gate (
+    .clk_in(clk),
+    .enable(verdict_load || start_load),
+    .test_enable(scan_enable),
+    .clk_out(verdict_clock)
+  );
+
+  always_ff @(posedge verdict_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      verdict_seen <= '0;
+      pass <= '0;
+      matched <= '0;
+      ipv_enable <= '0;
+      for (int k = 0; k < 2; k++) begin
+        stream[k] <= '0;
+        color[k] <= '0;
+        ipv[k] <= '0;
+      end
+    end else begin
+      if (verdict_load) begin
+        verdict_seen[verdict_context] <= 1'b1;
+        pass[verdict_context] <= verdict_pass;
+        matched[verdict_context] <= verdict_matched;
+        stream[verdict_context] <= verdict_stream;
+        color[verdict_context] <= verdict_color;
+        ipv_enable[verdict_context] <= verdict_ipv_enable;
+        ipv[verdict_context] <= verdict_ipv;
+      end
+      if (start_load) begin
+        verdict_seen[c] <= 1'b0;
+        pass[c] <= 1'b0;
+        matched[c] <= 1'b0;
+        stream[c] <= '0;
+        color[c] <= '0;
+        ipv_enable[c] <= 1'b0;
+      end
+    end
+  end
+
+  // frame start
+  logic start_clock;
+
+  clock_gate u_start_gate (
+    .clk_in(clk),
+    .enable(start_load),
+    .test_enable(scan_enable),
+    .clk_out(start_clock)
+  );
+
+  always_ff @(posedge start_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 2; k++) begin
+        first_block[k] <= '0;
+        key_word0[k] <= '0;
+        seconds_high[k] <= '0;
+      end
+    end else begin
+      if (start_load) begin
+        seconds_high[c] <= timestamp[c][79:64];
+        key_word0[c] <= in_data;
+        first_block[c] <= handover_own ? first_block[c] : new_block;
+      end
+    end
+  end
+
+  // frame words
+  logic word_clock;
+
+  clock_gate u_word_gate (
+    .clk_in(clk),
+    .enable(start_load || word_load),
+    .test_enable(scan_enable),
+    .clk_out(word_clock)
+  );
+
+  always_ff @(posedge word_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 2; k++) begin
+        current_block[k] <= '0;
+        offset[k] <= '0;
+        length[k] <= '0;
+        remaining[k] <= '0;
+        word_count[k] <= '0;
+        key_word1[k] <= '0;
+        frame_class[k] <= '0;
+      end
+    end else begin
+      if (start_load) begin
+        word_count[c] <= 3'd1;
+        length[c] <= {8'd0, in_bytes};
+        remaining[c] <= 11'(MAX_LENGTH) - {8'd0, in_bytes};
+        current_block[c] <= handover_own ? first_block[c] : new_block;
+        offset[c] <= 4'd5;
+      end else if (word_load) begin
+        length[c] <= length_sum;
+        remaining[c] <= remaining_next;
+        offset[c] <= offset[c] + 4'd1;
+        if (offset[c] == 4'd0) begin
+          current_block[c] <= new_block;
+        end
+        if (word_count[c] != 3'd4) begin
+          word_count[c] <= word_count[c] + 3'd1;
+        end
+        if (word_count[c] == 3'd1) begin
+          key_word1[c] <= in_data[15:0];
+        end
+        if (key_ready) begin
+          frame_class[c] <= key_class;
         end
       end
     end
