@@ -58,8 +58,17 @@ module buffer_manager
   assign alloc_grant = alloc_request & (|free_map);
   assign alloc_block = lowest_free;
 
-  // bitmap
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Bitmap. Its gate opens on any grant, free or release, and each bit keeps its own select below.
+  logic map_clock;
+
+  clock_gate u_map_gate (
+    .clk_in(clk),
+    .enable(alloc_grant || free_request || free2_request || release_request),
+    .test_enable(scan_enable),
+    .clk_out(map_clock)
+  );
+
+  always_ff @(posedge map_clock or negedge rst_n) begin
     if (!rst_n) begin
       free_map <= '1;
     end else begin
