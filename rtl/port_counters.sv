@@ -84,7 +84,16 @@ module port_counters (
       assign amount = WIDTH'(1);
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic count_clock;
+
+    clock_gate u_count_gate (
+      .clk_in(clk),
+      .enable(counter_clear || turn == 5'(k) || event_in[k]),
+      .test_enable(scan_enable),
+      .clk_out(count_clock)
+    );
+
+    always_ff @(posedge count_clock or negedge rst_n) begin
       if (!rst_n) begin
         count <= '0;
       end else if (counter_clear) begin
@@ -168,21 +177,40 @@ module port_counters (
   // Host read: the sum of the selected counter when its turn leaves the adder. That visit may have started a cycle
   // before the request, which is still after the bus accepted the read.
   logic read_waiting;
+  logic read_done;
+
+  assign read_done = !counter_read_request & read_waiting & stage2_valid & stage2_counter == counter_select;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_waiting <= 1'b0;
       counter_read_valid <= 1'b0;
-      counter_read_value <= '0;
     end else begin
       counter_read_valid <= 1'b0;
       if (counter_read_request) begin
         read_waiting <= 1'b1;
-      end else if (read_waiting && stage2_valid && stage2_counter == counter_select) begin
+      end else if (read_done) begin
         read_waiting <= 1'b0;
         counter_read_valid <= 1'b1;
-        counter_read_value <= sum;
       end
+    end
+  end
+
+  // read data
+  logic read_clock;
+
+  clock_gate u_read_gate (
+    .clk_in(clk),
+    .enable(read_done),
+    .test_enable(scan_enable),
+    .clk_out(read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      counter_read_value <= '0;
+    end else if (read_done) begin
+      counter_read_value <= sum;
     end
   end
 
