@@ -93,11 +93,30 @@ module tx_queues
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        queue_not_empty[c] <= 1'b0;
+        head_changed[c] <= 1'b0;
+      end else begin
+        // The queue stays non-empty unless its last entry is popped without a push.
+        queue_not_empty[c] <= push[c] || (queue_not_empty[c] && !(pop[c] && count == 4'd1));
+        head_changed[c] <= pop[c] || (push[c] && count == '0);
+      end
+    end
+
+    // Pointers and count change only on a push or a pop, where count_held also keeps the count.
+    logic pointer_clock;
+
+    clock_gate u_pointer_gate (
+      .clk_in(clk),
+      .enable(push[c] || pop[c]),
+      .test_enable(scan_enable),
+      .clk_out(pointer_clock)
+    );
+
+    always_ff @(posedge pointer_clock or negedge rst_n) begin
+      if (!rst_n) begin
         read_pointer <= '0;
         write_pointer <= '0;
         count <= '0;
-        queue_not_empty[c] <= 1'b0;
-        head_changed[c] <= 1'b0;
       end else begin
         if (push[c]) begin
           write_pointer <= advance(write_pointer);
@@ -105,11 +124,7 @@ module tx_queues
         if (pop[c]) begin
           read_pointer <= advance(read_pointer);
         end
-
-        // The queue stays non-empty unless its last entry is popped without a push.
         count <= push[c] ? count_pushed : count_held;
-        queue_not_empty[c] <= push[c] || (queue_not_empty[c] && !(pop[c] && count == 4'd1));
-        head_changed[c] <= pop[c] || (push[c] && count == '0);
       end
     end
 
@@ -132,8 +147,16 @@ module tx_queues
   logic [4:0] walk_block;
   logic [5:0] walk_left;
   logic [2:0] walk_class;
+  logic       walk_clock;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_walk_gate (
+    .clk_in(clk),
+    .enable(discard_request || walking),
+    .test_enable(scan_enable),
+    .clk_out(walk_clock)
+  );
+
+  always_ff @(posedge walk_clock or negedge rst_n) begin
     if (!rst_n) begin
       walking <= 1'b0;
       walk_buffer <= 1'b0;
