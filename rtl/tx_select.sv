@@ -186,7 +186,16 @@ module tx_select
     assign check_fail[c] = fail_value;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic ready_clock;
+
+  clock_gate u_ready_gate (
+    .clk_in(clk),
+    .enable((|head_changed) || fresh_b),
+    .test_enable(scan_enable),
+    .clk_out(ready_clock)
+  );
+
+  always_ff @(posedge ready_clock or negedge rst_n) begin
     if (!rst_n) begin
       head_ready <= '0;
     end else begin
@@ -279,9 +288,27 @@ module tx_select
 
   assign offer_allowed = tx_enable_q && !take && holdoff == 4'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic holdoff_clock;
+
+  clock_gate u_holdoff_gate (
+    .clk_in(clk),
+    .enable(take || holdoff != 4'd0),
+    .test_enable(scan_enable),
+    .clk_out(holdoff_clock)
+  );
+
+  always_ff @(posedge holdoff_clock or negedge rst_n) begin
     if (!rst_n) begin
       holdoff <= '0;
+    end else if (take) begin
+      holdoff <= 4'd15;
+    end else if (holdoff != 4'd0) begin
+      holdoff <= holdoff - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       express_valid <= 1'b0;
       express_descriptor <= '0;
       express_descriptor_class <= '0;
@@ -289,11 +316,6 @@ module tx_select
       preempt_descriptor <= '0;
       preempt_descriptor_class <= '0;
     end else begin
-      if (take) begin
-        holdoff <= 4'd15;
-      end else if (holdoff != 4'd0) begin
-        holdoff <= holdoff - 4'd1;
-      end
       express_valid <= offer_allowed && express_found;
       express_descriptor <= head_descriptor[DESCRIPTOR_BITS*express_pick +: DESCRIPTOR_BITS];
       express_descriptor_class <= express_pick;
