@@ -951,13 +951,11 @@ module gate_control
       oper_valid <= 1'b0;
       oper_half <= 1'b0;
       target_set <= 1'b0;
-      cur_gates <= '1;
       config_change_done <= 1'b0;
     end else if (!gate_enable) begin
       pending <= 1'b0;
       oper_valid <= 1'b0;
       target_set <= 1'b0;
-      cur_gates <= '1;
       config_change_done <= 1'b0;
     end else begin
       config_change_done <= swap;
@@ -968,13 +966,32 @@ module gate_control
         target_set <= 1'b1;
       end
       if (switch_entry) begin
-        cur_gates <= next_gates;
         if (next_new) begin
           pending <= 1'b0;
           oper_valid <= 1'b1;
           oper_half <= !oper_half;
         end
       end
+    end
+  end
+
+  // running entry's gate states
+  logic gates_clock;
+
+  clock_gate u_gates_gate (
+    .clk_in(clk),
+    .enable(!gate_enable || switch_entry),
+    .test_enable(scan_enable),
+    .clk_out(gates_clock)
+  );
+
+  always_ff @(posedge gates_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_gates <= '1;
+    end else if (!gate_enable) begin
+      cur_gates <= '1;
+    end else if (switch_entry) begin
+      cur_gates <= next_gates;
     end
   end
 
