@@ -133,15 +133,23 @@ module buffer_manager
     end
   end
 
-  // link table, one gated entry per block
+  // link table, one gated entry per block, all below one gate that opens only on a link write
   wire [4:0] link_table [BLOCKS];
+  logic      link_clock;
+
+  clock_gate u_link_gate (
+    .clk_in(clk),
+    .enable(link_write),
+    .test_enable(scan_enable),
+    .clk_out(link_clock)
+  );
 
   for (genvar i = 0; i < BLOCKS; i++) begin : g_link
     logic       entry_clock;
     logic [4:0] value;
 
     clock_gate u_gate (
-      .clk_in(clk),
+      .clk_in(link_clock),
       .enable(link_write && link_from == 5'(i)),
       .test_enable(scan_enable),
       .clk_out(entry_clock)

@@ -389,6 +389,25 @@ module register_file #(
     return 16'h1000 + 16'(16'h1000 * p) + 16'(port_offset);
   endfunction
 
+  // Every lane gate hangs below one write gate, so the lane gates' own clock stops between register writes. A lane
+  // opens only on a bit of area_write, which opens the write gate in the same cycle.
+  logic any_write;
+  logic write_clock;
+
+  always_comb begin
+    any_write = 1'b0;
+    for (int k = 0; k < AREAS; k++) begin
+      any_write |= |area_write[k];
+    end
+  end
+
+  clock_gate u_write_gate (
+    .clk_in(clk),
+    .enable(any_write),
+    .test_enable(scan_enable),
+    .clk_out(write_clock)
+  );
+
   // byte-lane write enables of the read-write table
   logic [31:0] rw_value [RW_WORDS];
   logic [RW_WORDS-1:0] rw_hit;
@@ -408,7 +427,7 @@ module register_file #(
         logic [7:0] lane;
 
         clock_gate u_lane_gate (
-          .clk_in(clk),
+          .clk_in(write_clock),
           .enable(area_write[AREA][b] && rw_hit[i]),
           .test_enable(scan_enable),
           .clk_out(lane_clock)

@@ -52,6 +52,16 @@ module tx_queues
     return (pointer == POINTER_BITS'(QUEUE_DEPTH - 1)) ? '0 : pointer + POINTER_BITS'(1);
   endfunction
 
+  // Every entry gate hangs below one gate that opens only on a push.
+  logic push_clock;
+
+  clock_gate u_push_gate (
+    .clk_in(clk),
+    .enable(|push),
+    .test_enable(scan_enable),
+    .clk_out(push_clock)
+  );
+
   for (genvar c = 0; c < CLASSES; c++) begin : g_queue
     logic [POINTER_BITS-1:0]    read_pointer;
     logic [POINTER_BITS-1:0]    write_pointer;
@@ -64,7 +74,7 @@ module tx_queues
       logic [DESCRIPTOR_BITS-1:0] value;
 
       clock_gate u_gate (
-        .clk_in(clk),
+        .clk_in(push_clock),
         .enable(push[c] && write_pointer == POINTER_BITS'(i)),
         .test_enable(scan_enable),
         .clk_out(entry_clock)
