@@ -167,8 +167,8 @@ foreach port $domain_clock_ports {
 
 # Clock trees, with the RGMII branches left as they are
 set_cts_config -skip_nets $branch_nets
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  {*}$::env(FLOW_CTS_OPTIONS)
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -sink_clustering_buffer $cts_leaf_buffer -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$::env(FLOW_CTS_OPTIONS)
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement

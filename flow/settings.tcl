@@ -153,12 +153,23 @@ set rgmii_txc_drive_cell sg13g2_inv_1
 # Clock tree stage
 set domain_clock_ports {clk_core clk_bus clk_tx rxc_a rxc_b}
 set cts_max_skew 0.3
-# Strong cells only in the tree. With the smaller buffers picked freely, a
+# Strong cells above the leaves. With the smaller buffers picked freely, a
 # buf_4 and a buf_8 on 500 um runs near the root took 0.57 ns of the 2.67 ns
 # insertion delay at the slow corner.
 set cts_root_buffer sg13g2_buf_16
-set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
+
+# Leaf clusters. Most of the tree's power is in the leaf buffers of the
+# registers clocked every cycle, and a buf_8 there spends more in itself than
+# in the clock pins it drives. buf_2 leaves took the tree from 34.9 to 26.8 mW
+# on the release placement (routed, typical corner). The builder's slew aim
+# then holds clusters to about four sinks. A wider slew aim or buf_4 leaves
+# saved a little more but left the routed clk_core skew 21 ps inside its
+# limit, and a 60 um diameter split the clusters further and gave most of the
+# saving back.
+set cts_leaf_buffer sg13g2_buf_2
 set cts_cluster_size 8
+set cts_cluster_diameter 100
 set sram_clock_pins {A_CLK B_CLK}
 set sram_clock_advance {0.2 0.4}
 set sram_clock_buffer sg13g2_buf_8
