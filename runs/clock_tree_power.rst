@@ -124,6 +124,9 @@ leaf4s saves 0.2 mW more, but leaves only 21 ps of skew for the clock gates
 that are still to come, which the builder balances against the free branches
 only coarsely.
 
+The tree stage run again from the committed settings, with no override,
+wrote the same netlist and DEF as the leaf2 run (equal SHA-256 sums).
+
 Open points
 -----------
 
@@ -133,10 +136,12 @@ Open points
   corner 12 register clock pins of the routed leaf2 tree were over that, worst
   0.274 ns, against 11 (worst 0.514 ns) on the release ``5_final`` and 15 on
   leaf4s, so a few buf_2 leaves will grow there.
-* leaf2s (buf_2, 150 ps aim) and leaf2d200 (buf_2, 200 um) are the cheapest
-  trees on the estimate, 25.7 and 25.4 mW, but were not checked routed.
-  leaf2d200 reads 2.566 ns of mean latency at the tree stage, so its routed
-  insertion would lie near the 2.7 ns limit.
+* leaf2d200 (buf_2, 200 um), the cheapest tree on the estimate at 25.4 mW,
+  was routed too and failed our target check: the port launch spread in shift
+  at the slow corner came out 155 ps on port a and 156 ps on port b, over the
+  150 ps limit (skew 0.554 ns, insertion 2.540 ns, setup and hold met). Its
+  routed power was not read. leaf2s (buf_2, 150 ps aim, 25.7 mW) was not
+  routed.
 * The clock gates were left where placement put them. The tree builder's
   options give no control over their places, and moving them beside their
   registers was not tried.
