@@ -33,6 +33,8 @@ if {[dict size $workload] == 0} {
   error "no activity read from $::env(REPORT_ACTIVITY)"
 }
 
+# The workload gives transitions per second, and set_power_activity takes
+# them per ns, the time unit of the libraries.
 proc annotate {pin activity} {
   lassign $activity density duty
   set_power_activity -pins $pin -density [expr {$density * 1e-9}] -duty $duty
