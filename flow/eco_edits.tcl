@@ -78,6 +78,15 @@ dict for {name buffer} $sram_buffers {
     if {$distance > $eco_tap_reach} {
       continue
     }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads >= $eco_tap_fanout} {
+      continue
+    }
     set predicted [expr {$early + $old_arrival - $arrival - 0.0003 * $distance}]
     if {$pick eq {} || abs($predicted - $advance) < abs([lindex $pick 0] - $advance)} {
       set pick [list $predicted $net]

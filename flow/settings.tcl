@@ -225,6 +225,8 @@ set eco_clock_slew 0.18
 set eco_sram_clock_slew 0.45
 set eco_tap_tolerance 0.05
 set eco_tap_reach 80.0
+# The kit's Liberty fanout limit, which a tap must leave room for
+set eco_tap_fanout 8
 
 # Views stage
 # Corners of the hand-off views, as the ends of the cell and SRAM Liberty names.
