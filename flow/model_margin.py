@@ -39,11 +39,15 @@ def main():
     parser.add_argument("--driver-lib", required=True, help="cell library of the model's corner")
     parser.add_argument("--driver", default="sg13g2_buf_4")
     parser.add_argument("--table-margin-ps", type=float, default=2.0)
+    # The port budgets count from a reference register that the block's constraints pick from the clock arrivals
+    # of the session that reads them. Sign-off's own extraction picked registers up to 28 ps (slow) and 21 ps
+    # (fast) earlier than our flat session on layout run 20, so the input checks carry that spread as well.
+    parser.add_argument("--reference-margin-ps", type=float, default=30.0)
     arguments = parser.parse_args()
 
     rise = driver_table(arguments.driver_lib, arguments.driver, "cell_rise")
     fall = driver_table(arguments.driver_lib, arguments.driver, "cell_fall")
-    table_margin = arguments.table_margin_ps / 1000
+    table_margin = (arguments.table_margin_ps + arguments.reference_margin_ps) / 1000
 
     with open(arguments.model) as handle:
         lines = handle.read().split("\n")
