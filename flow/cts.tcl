@@ -249,7 +249,8 @@ foreach clock $scan_balanced_clocks {
     if {$gap <= [dict get $scan_clock_lead $clock]} {
       break
     }
-    insert_buffer -buffer_cell $scan_delay_cell -load_pins [mux_pins $mux A1] \
+    set cell [expr {[dict exists $scan_delay_cells $clock] ? [dict get $scan_delay_cells $clock] : $scan_delay_cell}]
+    insert_buffer -buffer_cell $cell -load_pins [mux_pins $mux A1] \
       -location [center $mux] -buffer_name ${clock}_scan_delay -net_name ${clock}_scan_delayed
     incr scan_delays
   }

@@ -171,7 +171,11 @@ set cts_leaf_buffer sg13g2_buf_2
 set cts_cluster_size 8
 set cts_cluster_diameter 100
 set sram_clock_pins {A_CLK B_CLK}
-set sram_clock_advance {0.2 0.4}
+# The SRAM clocks lead the register mean by this much. The clock gates of
+# release 1.1 spread the registers to about 0.27 ns past their mean, and a lead
+# of 0.2 to 0.4 ns put the skew, SRAM pins included, at 0.67 ns against the
+# 0.6 ns target. The SRAM reads kept 0.9 ns of setup slack at the longer lead.
+set sram_clock_advance {0.1 0.2}
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set rgmii_clock_buffer sg13g2_buf_4
@@ -191,6 +195,10 @@ set hold_margin 0.1
 set scan_balanced_clocks {clk_tx rxc_a rxc_b clk_bus}
 set scan_clock_lead {clk_tx -0.3 rxc_a 0.6 rxc_b 0.6 clk_bus 0.6}
 set scan_delay_cell sg13g2_dlygate4sd1_1
+# The delay cell passes a falling edge about 27 ps later than a rising one at the slow corner, which the transmit
+# lanes' falling flops add to their spread against the rising ones in shift (159 ps with two cells, against the
+# 150 ps target). Their domain takes buffers, whose edges stay even.
+set scan_delay_cells {clk_tx sg13g2_buf_2}
 set scan_delay_limit 12
 
 # Route stage
@@ -199,8 +207,10 @@ set scan_delay_limit 12
 # keep the least. With more held back, single edges beside the read muxes and
 # in the pin channels came out one track over their share while the router
 # still had free tracks there, and the detailed routes with these shares
-# closed without violations.
-set layer_adjustments {Metal2 0.55 Metal3 0.4 Metal4 0.05 Metal5 0.05}
+# closed without violations. On the gated design one Metal4 edge stayed one
+# track over its 5% share after every round while it still had free tracks,
+# so Metal4 holds none back.
+set layer_adjustments {Metal2 0.55 Metal3 0.4 Metal4 0.0 Metal5 0.05}
 
 # Slew and capacitance held in hand by repair. Sign-off extracts afresh, and a
 # buffer that repair had left just under its limit came out 0.4% over there.
