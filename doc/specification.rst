@@ -433,8 +433,11 @@ The cycle budget is the 8.51 ns period less the 0.256 ns setup uncertainty,
 8.25 ns. A 2P read of 6.70 ns with a 5% derate is 7.04 ns, and the capture
 flop's setup of 0.50 to 0.65 ns leaves about 0.6 ns. So every DOUT bit goes
 straight into a flop at the macro edge with no logic in front, every SRAM input
-comes from a flop, and the SRAM clock pins are scheduled 0.2 to 0.4 ns ahead of
-the surrounding registers, within the 0.6 ns skew target. The input hold time
+comes from a flop, and the SRAM clock pins are scheduled 0.1 to 0.2 ns ahead of
+the surrounding registers, within the 0.6 ns skew target. (Up to release 1.0
+the lead was 0.2 to 0.4 ns. The clock gates of release 1.1 spread the
+registers further, and the shorter lead keeps the skew within the target while
+the SRAM reads keep about 0.9 ns of setup slack.) The input hold time
 of 0.85 to 1.09 ns at the slow corner is met with about one delay cell
 (sg13g2_dlygate4sd3_1) per input. These figures come from the macros' Liberty
 views, which are characterized models, so they are estimates until the placed
