@@ -437,7 +437,7 @@ comes from a flop, and the SRAM clock pins are scheduled 0.1 to 0.2 ns ahead of
 the surrounding registers, within the 0.6 ns skew target. (Up to release 1.0
 the lead was 0.2 to 0.4 ns. The clock gates of release 1.1 spread the
 registers further, and the shorter lead keeps the skew within the target while
-the SRAM reads keep about 0.9 ns of setup slack.) The input hold time
+the SRAM reads keep at least 0.47 ns of setup slack at the slow corner.) The input hold time
 of 0.85 to 1.09 ns at the slow corner is met with about one delay cell
 (sg13g2_dlygate4sd3_1) per input. These figures come from the macros' Liberty
 views, which are characterized models, so they are estimates until the placed

@@ -174,7 +174,7 @@ set sram_clock_pins {A_CLK B_CLK}
 # The SRAM clocks lead the register mean by this much. The clock gates of
 # release 1.1 spread the registers to about 0.27 ns past their mean, and a lead
 # of 0.2 to 0.4 ns put the skew, SRAM pins included, at 0.67 ns against the
-# 0.6 ns target. The SRAM reads kept 0.9 ns of setup slack at the longer lead.
+# 0.6 ns target. The SRAM reads kept 0.47 ns of setup slack at the shorter one.
 set sram_clock_advance {0.1 0.2}
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
