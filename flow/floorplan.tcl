@@ -52,6 +52,8 @@ set core_area [expr {($cell_area * $cell_growth + $macro_area) / $utilization}]
 set core_width [expr {sqrt($core_area * $aspect_ratio)}]
 set core_height [expr {round($core_width / $aspect_ratio / $row_height) * $row_height}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
+puts [format "core sized from the netlist: %.2f x %.2f um" $core_width $core_height]
+lassign $core_size core_width core_height
 initialize_floorplan -site $site \
   -die_area [list 0 0 [expr {$core_width + 2 * $core_margin_x}] [expr {$core_height + 2 * $core_margin_y}]] \
   -core_area [list $core_margin_x $core_margin_y [expr {$core_width + $core_margin_x}] [expr {$core_height + $core_margin_y}]]

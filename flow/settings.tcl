@@ -35,6 +35,9 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set utilization 0.56
 set cell_growth 1.10
 set aspect_ratio 1.4
+# The core of release 1.0, sized by the rule above for its netlist. Later
+# releases keep it, so the chip's floorplan and the block's pins stay put.
+set core_size {3048.00 2177.28}
 set site CoreSite
 set core_margin_x 10.08
 set core_margin_y 11.34
