@@ -6,7 +6,7 @@ FINAL_STAGE ?= 6_eco
 VIEWS_DIR ?= $(BUILD)/views
 PYTHON_EXE ?= python3
 
-.PHONY: check-lef
+.PHONY: check-lef check-outline
 
 $(VIEWS_DIR)/$(TOP).lef: $(PNR_DIR)/$(FINAL_STAGE).odb flow/abstract.tcl flow/abstract_lef.py
 	@mkdir -p $(@D) $(PNR_DIR)/logs
@@ -17,3 +17,7 @@ $(VIEWS_DIR)/$(TOP).lef: $(PNR_DIR)/$(FINAL_STAGE).odb flow/abstract.tcl flow/ab
 
 check-lef:
 	@$(PYTHON_EXE) scripts/checks/lef_vs_def.py --lef $(VIEWS_DIR)/$(TOP).lef --def $(PNR_DIR)/$(FINAL_STAGE).def
+
+# The outline and pins against release 1.0's abstract, which the chip's floorplan holds
+check-outline:
+	@$(PYTHON_EXE) scripts/checks/outline_compare.py tests/cases/outline/release_1_0.lef $(VIEWS_DIR)/$(TOP).lef

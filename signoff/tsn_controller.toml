@@ -332,3 +332,10 @@ name = "power_table_column"
 build = "python3 tests/cases/faults/power_table_column.py tests/cases/power/instances.tsv"
 command = "make check-power-table"
 says = "lacks the column"
+
+[[fault]]
+name = "outline_pin_moved"
+build = "python3 tests/cases/faults/lef_pin_moved.py build/views/tsn_controller.lef"
+command = "make check-outline"
+says = "outline: FAIL"
+needs = ["build/views/tsn_controller.lef"]
