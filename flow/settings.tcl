@@ -212,8 +212,9 @@ set scan_delay_limit 12
 # still had free tracks there, and the detailed routes with these shares
 # closed without violations. On the gated design one Metal4 edge stayed one
 # track over its 5% share after every round while it still had free tracks,
-# so Metal4 holds none back.
-set layer_adjustments {Metal2 0.55 Metal3 0.4 Metal4 0.0 Metal5 0.05}
+# so Metal4 holds none back, and in the core kept at release 1.0's size 31
+# Metal2 edges did the same at 0.55.
+set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.0 Metal5 0.05}
 
 # Slew and capacitance held in hand by repair. Sign-off extracts afresh, and a
 # buffer that repair had left just under its limit came out 0.4% over there.
