@@ -55,6 +55,28 @@ foreach inst [$block getInsts] {
     dict set sram_buffers [$inst getName] [[$clock_net getFirstOutput] getInst]
   }
 }
+# SRAM clock slew
+# The route stage sizes each SRAM clock buffer for the advance alone, and a
+# buf_4 at the end of a long tap wire left 0.72 ns edges at one macro's clock
+# pins, over the macros' limit. Each SRAM clock buffer whose macro pins are
+# over the limit gets stronger until they are under it. This comes ahead of
+# the taps, because a stronger buffer moved one macro's clock 0.16 ns further
+# ahead after its tap had been chosen.
+dict for {name buffer} $sram_buffers {
+  set master [[$buffer getMaster] getName]
+  unset_dont_touch [get_cells [$buffer getName]]
+  while {[regexp {^sg13g2_buf_(\d+)$} [[$buffer getMaster] getName] -> drive] && $drive < 16
+         && [slowest_sink $buffer] > $eco_sram_clock_slew} {
+    $buffer swapMaster [$db findMaster sg13g2_buf_[expr {$drive * 2}]]
+  }
+  set_dont_touch [get_cells [$buffer getName]]
+  if {[[$buffer getMaster] getName] ne $master} {
+    puts [format "eco: %s clock buffer %s to %s, slowest clock pin %.3f ns" $name $master \
+      [[$buffer getMaster] getName] [slowest_sink $buffer]]
+  }
+}
+
+# Taps, by the extracted arrivals
 dict for {name buffer} $sram_buffers {
   set early [expr {$register_latency - [mean_arrival [macro_clock_pins $name]]}]
   if {abs($early - $advance) < $eco_tap_tolerance} {
@@ -103,23 +125,4 @@ dict for {name buffer} $sram_buffers {
   set_dont_touch [get_cells [$buffer getName]]
   lappend eco_nets $old_tap $net
   puts [format "eco: %s from %.3f to about %.3f ns ahead, tap %s" $name $early $predicted [$net getName]]
-}
-
-# SRAM clock slew
-# The route stage sizes each SRAM clock buffer for the advance alone, and a
-# buf_4 at the end of a long tap wire left 0.72 ns edges at one macro's clock
-# pins, over the macros' limit. Each SRAM clock buffer whose macro pins are
-# over the limit gets stronger until they are under it.
-dict for {name buffer} $sram_buffers {
-  set master [[$buffer getMaster] getName]
-  unset_dont_touch [get_cells [$buffer getName]]
-  while {[regexp {^sg13g2_buf_(\d+)$} [[$buffer getMaster] getName] -> drive] && $drive < 16
-         && [slowest_sink $buffer] > $eco_sram_clock_slew} {
-    $buffer swapMaster [$db findMaster sg13g2_buf_[expr {$drive * 2}]]
-  }
-  set_dont_touch [get_cells [$buffer getName]]
-  if {[[$buffer getMaster] getName] ne $master} {
-    puts [format "eco: %s clock buffer %s to %s, slowest clock pin %.3f ns" $name $master \
-      [[$buffer getMaster] getName] [slowest_sink $buffer]]
-  }
 }
