@@ -17,6 +17,11 @@ gds = "$layout/$stage.gds"
 [decks]
 extra_rules = false
 
+# Release 1.1: workload power at the typical corner at most 30% below release 1.0's 97.5 mW
+[[goal]]
+figure = "power_mw"
+max = 68.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
