@@ -2,10 +2,11 @@
 #
 # These are the constraints that the chip applies at the block's pins when it times the block by its Liberty model.
 # Clocks arrive ideal at the pins and the model adds the block's own insertion delay. The chip's flops that talk to
-# the host and AXI4-Lite ports are balanced to that insertion delay, so the port budgets count from it. The caller
-# sets block_insertion(CLOCK,early) and block_insertion(CLOCK,late) to the mean insertion delays of the corner's
-# registers, from the integration notes. A chip flop balanced to them launches late and captures early for setup,
-# and the other way round for hold.
+# the host and AXI4-Lite ports are balanced to the block's reference register of each clock, the clock pin that the
+# block's own port budgets count from. The caller sets block_insertion(CLOCK,early) and block_insertion(CLOCK,late)
+# to that register's early and late arrival at the corner, from the integration notes. The mean of all registers
+# lies up to 18 ps below it, and the model read the host inputs better than flat when it was used. A chip flop
+# balanced to the reference launches late and captures early for setup, and the other way round for hold.
 
 # Clocks
 create_clock -name clk_core -period 8.51 [get_ports clk_core]

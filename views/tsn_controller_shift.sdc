@@ -55,5 +55,6 @@ set_false_path -setup -fall_from [get_clocks scan_clk] -to $rgmii_outputs
 # are held still while a pattern shifts, so the trees are bounded by one core period instead of a clock edge.
 set_input_delay -clock scan_clk 0.0 $resets
 set_max_delay 8.51 -ignore_clock_latency -from $resets
-# Removal is not checked, as the tester changes a reset only between patterns.
+# Removal is not checked, because the resets are held high through shift and capture and change only while
+# scan_clk is stopped, at least one scan_clk period before its next edge.
 set_false_path -hold -from $resets
