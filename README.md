@@ -11,7 +11,23 @@ the gate lists and the stream table.
 
 ## Status
 
-Release 1.0 is commit 3f7127b (the repository keeps no tags, so releases are named by commit). From a clean clone of it, `make signoff THREADS=8 SIGNOFF_JOBS=10
+Release 1.1 recovers the power of release 1.0 and keeps everything else. The registers that already loaded
+only under a condition now sit behind clock gates with that condition as enable (5,619 bits, 254 new gates, the
+existing clock_gate cell and its scan_en test convention), one gate above each table of gated entries stops
+the entry gates between writes, and the clock tree is built from buf_2 leaves. Workload power at the typical
+corner fell from 97.5 mW to @POWER@ mW (goal at most 68 mW), with every timing and clock target of release 1.0 met
+in both modes at both corners and the outline, pins and supply straps unchanged (`make check-outline` against
+release 1.0's abstract). The new netlist is proved equal to release 1.0's register by register, clock gates
+taken as enables (`make equiv-release`). The testbench is unchanged. The layout is run 21
+([runs/power_1_1.rst](runs/power_1_1.rst), with the trials that led to it); the analysis of release 1.0 is
+[runs/power_1_0.rst](runs/power_1_0.rst), and the release notes give the power by group before and after.
+
+@SIGNOFF_STATUS@
+
+Release 1.0 stays buildable and named: it is commit 3f7127b, and the repository keeps no tags, so releases are
+named by commit.
+
+For release 1.0, from a clean clone of commit 3f7127b, `make signoff THREADS=8 SIGNOFF_JOBS=10
 SIGNOFF_OPTIONS=--release` rebuilt everything from committed files (synthesis 4 minutes, layout to the views 7
 minutes, at 8 threads) and ended in SIGNOFF PASS with the release bars, 31 checks passed (sign-off 06,
 [runs/signoff_06_release.rst](runs/signoff_06_release.rst)). Its first run, 67 minutes in all, failed only the
