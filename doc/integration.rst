@@ -4,7 +4,9 @@ tsn_controller integration notes
 ``tsn_controller`` is delivered as one flat hard block with GDS, LEF, a
 Liberty model that carries the RGMII port timing, the netlist, SPEF and an SDC
 for each mode. The views are those of the released layout, the ECO round
-(stage 6_eco) of layout run 20, which sign-off 04 and sign-off 05 passed. This
+(stage 6_eco) of layout run 21, release 1.1. Its outline, pins and supply
+straps are those of release 1.0 (layout run 20), so a chip floorplanned for
+release 1.0 takes release 1.1 unchanged. This
 note lists what the chip must provide around the block. Port meanings are in
 the interface document and the internal design in the specification.
 
@@ -42,7 +44,7 @@ rxc_b     PHY B, 25 MHz ±100 ppm         asynchronous to every other clock
 scan_clk  tester, 25 MHz                 shift and capture only
 ========= ============================== ===============================================================
 
-The insertion delays inside the block, measured on layout run 20 at both
+The insertion delays inside the block, measured on layout run 21 at both
 corners, are the following. The port constraints of the host streams and the
 AXI4-Lite port place the chip's registers at the mean arrival of the block's
 registers on the same clock, so the chip's tree should reach its sinks near
@@ -56,13 +58,14 @@ between their edges at the ports therefore moves the bus to core and core to
 bus paths directly. The chip must deliver every clk_bus rising edge within
 0.1 ns of the matching clk_core rising edge at the block's ports. The block
 was timed with exactly that offset in both directions, and the margins quoted
-above (hold +0.309 ns, setup +0.457 ns, sign-off 04 on layout run 20) are what
+above (hold +0.308 ns at the fast corner, setup +1.140 ns at the slow corner,
+our flat timing of layout run 21) are what
 remains after it. The divider should sit close to the north edge, with both
 nets balanced to the ports.
 
 TXC of both ports is forwarded from clk_tx inside the block. Its duty cycle at
-the port is 49.4 to 51.0% at the slow corner and 49.7 to 50.4% at the fast
-corner (layout run 20, our target check).
+the port is 49.5 to 51.0% at the slow corner and 49.8 to 50.4% at the fast
+corner (layout run 21, our target check).
 
 RGMII timing
 ------------
@@ -79,12 +82,12 @@ the block, at its pins  ±300 ps      the block's own timing, in every view
 pad ring and package    200 ps       the chip, which must keep every lane within this share
 ======================= ============ ==========================================================
 
-On layout run 20 every transmit lane changes between -210 and +122 ps of its
+On layout run 21 every transmit lane changes between -208 and +122 ps of its
 TXC edge at the slow corner, inside a window of -250 to +150 ps that is ±300
 ps less the clock uncertainty of the constraints. The receive capture flops
-keep at least +403 ps of setup and +521 ps of hold at both corners. Both
-results come from our lane check on layout run 20. The per-lane tables are in
-the run record of the RGMII lanes on that layout.
+keep at least +227 ps of setup and +519 ps of hold at both corners. Both
+results come from our lane check on layout run 21. The per-lane tables are the
+committed view views/rgmii_lanes.rst.
 
 Timing model and chip-side constraints
 --------------------------------------
@@ -105,22 +108,24 @@ clock pin of each clock, the one nearest the mean arrival (the reference
 register). The chip-side constraints place the chip's registers at that
 register's arrival, launching at its late arrival and capturing at its early
 one for setup, and the other way round for hold. The RGMII lanes keep the
-block's own window against TXC and RXC. On layout run 20 the reference
+block's own window against TXC and RXC. On layout run 21 the reference
 registers arrive as follows (``make check-model-ports``, which reads them from
 the flat timing).
 
 ======== ====== =================================================== ===== =====
 Clock    Corner Reference register                                  Early Late
 ======== ====== =================================================== ===== =====
-clk_core slow   u_port_a.u_counters.g_pending[0].count[0]           1.989 2.259
-clk_core fast   u_register_file.g_rw[1].g_byte[0].g_lane.lane[0]    0.811 0.928
-clk_bus  slow   u_axil_slave.request_address[7]                     2.161 2.430
-clk_bus  fast   u_axil_slave.request_address[0]                     0.895 1.013
+clk_core slow   u_port_a.u_counters.g_value[13].stored[11]          2.014 2.293
+clk_core fast   u_host_egress.queue[12][3]                          0.804 0.926
+clk_bus  slow   u_axil_slave.s_axil_rdata[0]                        2.131 2.397
+clk_bus  fast   u_axil_slave.request_address[10]                    0.873 0.990
 ======== ====== =================================================== ===== =====
 
-These lie up to 18 ps above the mean of all registers in the table above. We
-first placed the chip's registers at that mean, and the model then read the
-host stream inputs 15 to 17 ps better than flat at setup.
+Release 1.0's notes placed the chip's registers at the mean of all registers
+instead, and the model then read the host stream inputs 15 to 17 ps better than
+flat at setup. Sign-off's own extraction can pick another reference register
+(up to 28 ps earlier at hold on layout run 20), so the views raise every host
+stream and AXI4-Lite input check by 30 ps as well.
 
 A Liberty model has no clock path shared between two arcs, so the timer gives
 no credit for the clock path that a lane flop shares with the TXC flop inside
@@ -134,7 +139,7 @@ smaller by the same amount. The chip should take the lane figures from
 constraints and compares every transmit lane's early and late skew and setup
 and hold slack (with the listed credit taken off) and every receive lane's
 setup and hold slack with the flat per-lane tables, within 5 ps or 1%. On
-layout run 20 all 240 figures agree, within 2 ps. A model with one lane's arcs
+layout run 21 all 240 figures agree, within 5 ps or 1%. A model with one lane's arcs
 moved by 20 ps fails it, as sign-off's faults check shows on every run.
 ``make check-model-ports`` compares the worst setup and hold slack of every
 host stream and AXI4-Lite port (irq included) by the model with flat timing,
@@ -148,27 +153,27 @@ driver into each pin as one lumped capacitance, which overstates the delay into
 a long port net. s_axis_tx_tuser[0] (0.20 pF) then read 41 ps better than flat
 at hold. Each hold check is therefore raised by the delay that the specified
 port driver (sg13g2_buf_4) adds for the pin's capacitance, so in all the hold
-checks rise by 6 to 242 ps at the slow corner.
+checks rise by 6 to 242 ps at the slow corner, and every input check by
+another 30 ps for the reference register (above).
 
-On layout run 20 all 856 port slacks pass. The model reads worse than flat as
+On layout run 21 all 856 port slacks pass. The model reads worse than flat as
 follows, in ps.
 
 ========= ====== ======= =======
 Group     Check  Slow    Fast
 ========= ====== ======= =======
-host_in   setup  1-49    2-25
-host_in   hold   7-170   4-52
-axil_in   setup  1-6     2-4
-axil_in   hold   7-37    4-14
-host_out  setup  91-98   55-56
-host_out  hold   88-109  39-54
-axil_out  setup  242-244 105-106
-axil_out  hold   238-240 104
+host_in   setup  31-34   32-33
+host_in   hold   37-67   34-44
+axil_in   setup  31-37   32-36
+axil_in   hold   37-85   34-51
+host_out  setup  92-123  40-69
+host_out  hold   89-115  39-77
+axil_out  setup  226-270 97-109
+axil_out  hold   221-266 96-107
 ========= ====== ======= =======
 
 At the outputs the flat timing gives credit for the clock path that the
-launching register shares with the reference register (89 ps for the host
-streams and 239 ps for AXI4-Lite at the slow corner), which a Liberty model
+launching register shares with the reference register, which a Liberty model
 cannot carry. The 20 checks of the unused AXI4-Lite address and protection
 bits have no path in either view. A model whose m_axis_rx_tready setup check
 is 5 ps looser fails the check (fault ``model_port_arc``).
@@ -231,7 +236,7 @@ rst_rxb_n        in    held high in shift and capture
 
 In shift mode a clock mux at the root of each functional domain selects
 scan_clk, so all eight chains shift at 25 MHz on one clock. The chains of
-layout run 20 hold 3,225 to 3,230 flops each (the layout's scan chain list).
+layout run 21 hold 3,225 to 3,230 flops each (the layout's scan chain list).
 Capture for stuck-at patterns uses scan_clk with test_mode 1 and scan_en 0.
 
 Every reset port is held high from before the first shift cycle until the last
@@ -258,11 +263,11 @@ test of its own.
 
 The block is signed off in functional and shift modes. Capture is timed by our
 own capture check (``make check-capture``, scan_clk at 40 ns, both corners),
-outside sign-off. On layout run 20 it gives a worst setup slack of +3.351 ns
-(slow) and a worst hold slack of +0.070 ns (fast). That setup figure is the
-8.51 ns bound on the rst_rxb_n tree, met with a path of 4.94 ns from the port.
-The worst path timed against the capture edge, from scan_in[3], has +15.21 ns
-(the path report of the same check). The chip's test timing should still
+outside sign-off. On layout run 21 it gives a worst setup slack of +0.150 ns
+(slow) and a worst hold slack of +0.092 ns (fast). That setup figure is the
+8.51 ns bound on the rst_core_n tree, whose buffer chain across the die now
+takes 8.36 ns from the port (4.94 ns for rst_rxb_n on release 1.0's layout).
+Held high through capture, as above, the resets make no path in a pattern. The chip's test timing should still
 confirm hold in capture at the chip's own clock skews.
 
 SRAMs and their BIST pins
@@ -302,9 +307,9 @@ TopMetal1 strap of the block that it crosses. The analysis feeds the block at
 those crossings, 440 points per net at y about 111 um and every 200 um above
 it (the supply points are written from the routed DEF by the project's supply
 point script). The supply is the kit's nominal 1.2 V core supply. With those
-feed points sign-off 04 found a static IR drop of 0.097% (1.16 mV) on the
-functional workload, and the shift workload gave 0.038% (0.46 mV) on layout
-run 20, both against a limit of 3% per rail. A coarser or partly connected
+feed points the release 1.1 sign-off found a static IR drop of 0.077% (0.93 mV) on the
+functional workload (53.0 mW at the typical corner), and the shift workload gave 0.045% (0.55 mV)
+(52.5 mW) on layout run 21, both against a limit of 3% per rail. A coarser or partly connected
 chip grid needs a new IR analysis of the block.
 
 The 3% limit covers the drop from those TopMetal2 connection points to every
@@ -314,8 +319,8 @@ points adds to it and must be held within the chip's own share of its budget.
 What was not checked or not signed off
 --------------------------------------
 
-Sign-off passed every check it judged on layout run 20 (sign-off 04 and the
-release run of sign-off 05). The following were not run, not judged by
+Sign-off 07 on layout run 21 passed every check but two that judge the verification
+(mutants and faults, see the release notes), so release 1.1 is not yet signed off. The following were not run, not judged by
 sign-off, or are known to be open.
 
 ========================================= ==============================================================================
@@ -334,8 +339,9 @@ Reset logic in scan                       The resets are held high in shift and 
                                           the synchronizers' functional side or a reset net stuck high. Only the
                                           functional testbench exercises them (see Scan and test pins).
 Counter wrap                              Not exercised. The counters cannot be preloaded, so a wrap takes 2^32 events.
-Testbench run time                        The twelve testbench runs took 86 s in sign-off 05, over sign-off's 40 s
-                                          budget, which sign-off only notes.
+Testbench run time                        The twelve testbench runs took 154 s on release 1.1 (86 s on release 1.0),
+                                          over sign-off's 40 s budget, which sign-off only notes. The simulator
+                                          schedules arrays whose words sit on different gated clocks more slowly.
 Verify failure run                        The 802.3br verify failure after three unanswered verify mPackets needs 3.3 ms
                                           of simulation and runs in CI (``make verify-failure``), not in sign-off, so
                                           the verify attempt count mutant survives there.
@@ -352,8 +358,13 @@ Workload transmit lengths                 The workload run transmits minimum fra
 Meter reference vectors                   The meter model's vectors are not used. The metering check compares against
                                           a band of green and yellow counts instead.
 Timing model reference registers          The model is checked against our flat timing, which picks the reference
-                                          registers before the parasitics are read. The sign-off run picked others
-                                          (see the open items in the pending list).
+                                          registers before the parasitics are read. Sign-off's run on release 1.0
+                                          picked others, up to 28 ps earlier; the 30 ps input margin covers that
+                                          by reasoning, not by a timing run on release 1.1.
+Reset tree recovery                       The reset trees are long buffer chains across the die. The core reset's
+                                          recovery keeps little margin at the slow corner (see the release notes),
+                                          and the ECO round leaves their nets to resizing so that repair does not
+                                          lengthen them.
 Insertion delays of the asynchronous      Our timing report lists only the RGMII flops of clk_tx, rxc_a and rxc_b, so
 domains                                   the table above gives no figure for their other registers.
 ========================================= ==============================================================================

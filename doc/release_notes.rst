@@ -1,3 +1,139 @@
+tsn_controller release 1.1
+==========================
+
+Release 1.1 is the design of commit 02e33df (RTL, flow, constraints and views),
+which sign-off 07 passed with the release bars; the commits after it add only
+records, documents and the model check's pessimism list, and the README names
+the release commit. It is release 1.0 with its power recovered:
+the same function, outline, pins, supply straps and timing targets, and the
+workload power at the typical corner down from 97.5 mW to 53.0 mW. Release
+1.0 (commit 3f7127b, below) stays buildable and named.
+
+What changed
+------------
+
+Release 1.0 spent 94% of its power in the clock network: 11,690 registers
+clocked on every cycle (54.4 mW in their clock pins) and 4,662 clock buffers
+(34.4 mW), while each port moves one word every 37.6 core cycles. The record
+of that analysis is runs/power_1_0.rst. Three changes recover the power.
+
+* Registers that already loaded only under a condition (synthesis had given
+  them an enable multiplexer) are now behind clock gates whose enable is
+  exactly that load condition, unit by unit, with the existing clock_gate cell
+  and its test convention (test_enable is scan_en, so every gate is open in
+  shift; in capture the gates follow their enables). 5,619 register bits moved
+  behind 245 new gates, unit by unit. Registers keep their names, and the whole netlist is
+  proved equal to release 1.0's register by register, with clock gates taken
+  as enables (``make equiv-release``).
+* One gate above each table of gated entries (the 539 register lanes of the
+  register file, the link entries of the six buffer managers and the queue
+  entries of both ports, 9 gates) stops the entry gates' own clock between
+  writes, so these units stop high in the tree.
+* The clock tree is built from buf_2 leaves of up to 8 sinks within 100 um,
+  in place of buf_8 and buf_16. The transmit domain's shift balance uses
+  buffers instead of delay cells, and the SRAM clocks now lead the register
+  mean by 0.1 to 0.2 ns (was 0.2 to 0.4 ns), so the clock targets hold with
+  the gated branches. The core keeps release 1.0's size instead of being sized
+  from the smaller netlist, so the outline and every pin stay where they were.
+
+Power by group
+--------------
+
+Sign-off's power check on the workload run at the typical corner, summed by
+``scripts/reports/power_groups.py``:
+
+=========================  ================  ================
+Group                      1.0 mW (cells)    1.1 mW (cells)
+=========================  ================  ================
+Registers, every cycle     54.40 (11,690)    27.71 (6,071)
+Clock buffers              34.38 (4,662)     16.72 (8,416)
+Registers behind a gate     3.20 (14,145)     3.97 (19,764)
+Other logic and buffers     3.12              3.07
+Clock gates                 1.94 (1,002)      1.09 (1,256)
+SRAMs                       0.45              0.45
+Total                      97.49             53.01
+=========================  ================  ================
+
+By unit, registers and clock gates (both ports summed), the largest savings are
+mac_merge_tx 6.69 to 2.54 mW, stream_filter 7.51 to 4.19, rx_writer 4.95 to
+2.04, register_file 4.40 to 1.03, host_egress 2.54 to 0.32 and time_servo 2.47
+to 0.27 (runs/power_1_1.rst has every unit). What still runs on every cycle is
+27.7 mW: registers that load on every cycle (meter, time and credit pipelines)
+and enable words whose load condition is a late path, comes from clk_bus or is
+true in most cycles.
+
+Shift power is 52.5 mW (54.5 mW at release 1.0) with a static IR drop of
+0.045% (0.55 mV). Every clock gate is open in shift, so gating saves nothing
+there: the registers cost the same as at release 1.0 (33.2 mW), the smaller
+leaf buffers save 2.3 mW (15.2 against 17.5 mW) and the new gates add 0.2 mW.
+The drop moved because the worst point moved with the placement.
+
+Figures
+-------
+
+==========================================  ==============  ==============  ==============
+Worst slack, ns                             slow            typical         fast
+==========================================  ==============  ==============  ==============
+setup, functional                           +0.066          +0.092          +0.113
+hold, functional                            +0.080          +0.143          +0.113
+recovery, functional                        +0.401          +3.489          +5.215
+setup, shift                                +4.534          +6.041          +6.874
+hold, shift                                 +0.336          +0.195          +0.113
+==========================================  ==============  ==============  ==============
+
+==================================================  ====================================================
+Target                                              Result (layout run 21)
+==================================================  ====================================================
+clk_core 117.5 MHz, func and shift                  met at every corner (table above, sign-off 07)
+RGMII transmit lanes within ±300 ps of TXC          -208 to +122 ps slow, -83 to +55 ps fast
+RGMII receive setup and hold                        at least +227 ps setup and +519 ps hold
+TXC duty cycle 45 to 55%                            49.5 to 51.0% slow, 49.8 to 50.4% fast
+Port flop skew ≤ 150 ps                             func 117 ps slow, 51 ps fast; shift 128 ps slow,
+                                                    60 ps fast
+clk_core skew ≤ 0.6 ns                              0.414 ns slow, 0.181 ns fast
+clk_core insertion delay ≤ 2.7 ns                   func 2.512 ns slow, 1.007 ns fast; shift 2.435 ns
+                                                    slow, 0.973 ns fast
+Clock gate enables, both modes, both corners        setup at least +0.490 ns, hold at least +0.252 ns
+Power, functional workload (typical)                53.0 mW (goal at most 68 mW), of it 18.1 mW in the
+                                                    clock trees
+Power, shift workload (typical)                     52.5 mW
+Static IR drop ≤ 3% per rail                        0.077% (0.93 mV) functional, 0.045% (0.55 mV) shift
+Utilization                                         56.9% routed, in release 1.0's core
+DRC and LVS                                         pass, main rules (sign-off 07)
+Cells, about 95,000 (ceiling 190,000)               95,065, of them 90,284 logic cells; 25,835 registers
+Die area at most 6.9 mm²                            6.75 mm², release 1.0's outline and pins
+Line rate on both ports                             100% in the workload run
+Test coverage, mutants                              coverage passes; mutants 25 of 30 (83.3%), under the
+                                                    85% bar, 17 of 20 in control
+==================================================  ====================================================
+
+Weaknesses found on the way: the reset trees are long buffer chains across the
+die, and the core reset's recovery keeps only +0.401 ns at the slow corner in
+sign-off 07 (+0.150 ns against the 8.51 ns bound in our capture check). The
+ECO round now leaves their nets to resizing, after its repair once put the
+recovery 2.9 ns out.
+
+Timing model
+------------
+
+The timing model is now timed against flat timing from the block's reference
+registers, and its host stream and AXI4-Lite input checks carry a margin for
+the driver into a lumped pin load and for the reference register that another
+extraction may pick (30 ps), so no arc reads better than flat timing at any
+port (``make check-model-ports``, every port, both corners, setup and hold).
+The pessimism that is left is listed with its size in
+``scripts/checks/model_pessimism.txt``.
+
+Resets in test
+--------------
+
+The five reset ports must be held high through shift and capture, and changed
+only while scan_clk is stopped, at least one scan_clk period before its next
+edge. Scan patterns therefore do not test the reset synchronizers; the
+functional testbench does. The integration notes and the scan description
+state this.
+
+
 tsn_controller release 1.0
 ==========================
 

@@ -32,6 +32,7 @@ failed and what went unchecked.
 18  570983d             eco          0.000       0.000     0.000   0          0    2.59      56.4   fail (2 checks)          f81522a
 19  570983d             eco          0.000       0.000     0.000   0          0    --        --     fail (2 checks)          9dd6698
 20  570983d             eco          0.000       0.000     0.000   0          0    2.64      57.1   whole run, sign-off 04   6896957
+21  53504b0             eco          0.000       0.000     0.000   0          0    2.62      56.9   whole run, sign-off 07   e21d037
 ==  ==================  ===========  ==========  ========  ======  =========  ===  ========  =====  =======================  =========
 
 "fp" marks a cell area taken at the floorplan, after the scan swap. Run 01's
@@ -84,6 +85,7 @@ Whole sign-off runs
 04  6_eco of layout run 20     30, then 31 PASS  +0.065           +0.079          signoff_04_final.rst
 05  6_eco of layout run 20     31 PASS, release  +0.065           +0.079          signoff_05_release.rst
 06  clean clone of 3f7127b     31 PASS, release  +0.065           +0.079          signoff_06_release.rst
+07  6_eco of layout run 21     30, FAIL (2)      +0.066           +0.080          signoff_07_release.rst
 ==  =========================  ================  ===============  ==============  ==================================
 
 The per-lane RGMII tables of the second are in rgmii_lanes_550b191.rst, those of
@@ -97,3 +99,8 @@ e1cda55, both SIGNOFF PASS. Sign-off 06 is release 1.0: make signoff with
 --release in a clean clone of commit 3f7127b, which rebuilt layout run 20 byte
 for byte. The views of that release and the kit's extra DRC rules are in
 views_release_1_0.rst and extra_drc_release_1_0.rst.
+
+Layout run 21 is release 1.1, the power recovery: the netlist of the RTL with its clock gates (commit 53504b0)
+through the flow of commit e21d037, with the core of release 1.0. Its trials and the power by group and unit are
+in power_1_1.rst, the analysis of release 1.0 in power_1_0.rst and the clock tree variants in
+clock_tree_power.rst. Sign-off 07 is its whole run with --release in the working tree at commit 02e33df.

@@ -15,14 +15,22 @@ Release 1.1 recovers the power of release 1.0 and keeps everything else. The reg
 only under a condition now sit behind clock gates with that condition as enable (5,619 bits, 254 new gates, the
 existing clock_gate cell and its scan_en test convention), one gate above each table of gated entries stops
 the entry gates between writes, and the clock tree is built from buf_2 leaves. Workload power at the typical
-corner fell from 97.5 mW to @POWER@ mW (goal at most 68 mW), with every timing and clock target of release 1.0 met
+corner fell from 97.5 mW to 53.0 mW (goal at most 68 mW), with every timing and clock target of release 1.0 met
 in both modes at both corners and the outline, pins and supply straps unchanged (`make check-outline` against
 release 1.0's abstract). The new netlist is proved equal to release 1.0's register by register, clock gates
 taken as enables (`make equiv-release`). The testbench is unchanged. The layout is run 21
 ([runs/power_1_1.rst](runs/power_1_1.rst), with the trials that led to it); the analysis of release 1.0 is
 [runs/power_1_0.rst](runs/power_1_0.rst), and the release notes give the power by group before and after.
 
-@SIGNOFF_STATUS@
+Sign-off 07, one whole `signoff run --release` on layout run 21 in the working tree at commit 02e33df (1 h 22 min
+on 12 cores), passed 30 checks, the lock, rebuilt views, equivalence, timing, power, IR, DRC, LVS, coverage, goals
+and the record among them, and failed two: **mutants** and **faults**, so release 1.1 is **not signed off**
+([runs/signoff_07_release.rst](runs/signoff_07_release.rst)). The mutant draw is made anew from the RTL and
+caught 25 of 30 (83.3%, the bar is 85%); killing the survivors needs new testbench cases, and the testbench is
+locked for this release, so that item blocks the release. Seven of the RTL faults are patches written against
+release 1.0's RTL that no longer apply to the gated units, and the timing model's port fault loosens an arc by
+less than the new 30 ps margin; these are being rewritten against the release 1.1 RTL. Our own checks all pass
+on run 21.
 
 Release 1.0 stays buildable and named: it is commit 3f7127b, and the repository keeps no tags, so releases are
 named by commit.
@@ -66,31 +74,34 @@ RTL freeze is declared at commit 550b191. Changes since, each with the report, r
 its reason in its commit: register stages for the placed-timing target (register reads, the host stream and its
 room, credit and meter sums, the selection's head, the receive CRC start, the push and the merge's sender), fixed
 selects in the merge and the stream filter, which the mutant check's netlist front end misread, the two gate
-control fixes, and the gate latency assertion (verification only).
+control fixes, and the gate latency assertion (verification only). For release 1.1, the clock gates of each unit
+and the gates above the entry tables, each commit naming the power report of release 1.0 as its reason with the
+unit's power before and after.
 
-| Target (specification) | Measured | Where from |
+| Target (specification) | Measured on release 1.1 (layout run 21) | Where from |
 |---|---|---|
-| Clock 117.5 MHz (8.51 ns), func and shift, slow, typical and fast corners, 5% OCV | setup and hold met in both modes at every corner, worst setup +0.065 ns, worst hold +0.079 ns (both transmit lanes, clk_tx against TXC, slow corner) | sign-off 04 and 05, slack |
-| Placed WNS within 5% of the period (-0.43 ns), slow corner, func | -0.121 ns | layout run 20, place report |
-| RGMII transmit lanes within ±0.3 ns of TXC at both corners | all 40 transmit lane-edge rows pass, skew -210 to +122 ps at slow (window -250 to +150 ps, with the common-path credit) | layout run 20, our lane check; [runs/rgmii_lanes_run20.rst](runs/rgmii_lanes_run20.rst) |
-| RGMII receive lanes captured with positive setup and hold at both corners | at least +403 ps setup and +521 ps hold | layout run 20, our lane check |
-| TXC duty cycle 45 to 55% | 49.4 to 51.0% slow, 49.7 to 50.4% fast | layout run 20, our target check |
-| Skew among each port's launch or capture flops ≤ 150 ps, both modes | func: 110 ps slow, 49 ps fast; shift: 136 ps slow, 63 ps fast | layout run 20, our target check |
-| clk_core skew ≤ 0.6 ns (SRAM clock pins included), both modes | 0.480 ns slow, 0.191 ns fast | layout run 20, our target check |
-| clk_core insertion delay ≤ 2.7 ns, both modes | func: 2.351 ns slow, 0.954 ns fast; shift (from scan_clk): 2.270 ns slow, 0.919 ns fast | layout run 20, our target check |
-| clk_bus balanced to clk_core within 0.2 ns (plan), anchored on the clk_core registers | 0.083 ns beyond the register range at slow, 0.060 ns at fast | layout run 20, our target check |
-| clk_bus delivered within 0.1 ns of clk_core (integration notes) | timed as inter-clock uncertainty both ways, setup and hold | constraints/func.sdc; sign-off 04, slack |
-| Scan capture timing (test_mode 1, scan_en 0, 40 ns) | worst setup +3.351 ns (slow), worst hold +0.070 ns (fast), both met | layout run 20, our capture check |
-| SRAM read and input hold (review finding R19) | read at least +0.896 ns slow, input hold at least +0.121 ns fast | layout run 20, SRAM slack report in [runs/17_scan_clock_feed.rst](runs/17_scan_clock_feed.rst) |
-| Clocks: built trees, slew, registers at ports near their mean (sign-off clocks), both modes | pass | sign-off 04, clocks and electrical |
-| Utilization 56% | 57.1% routed | layout run 20, our target check |
-| Static IR drop ≤ 3% per rail, func workload | 0.097% (1.16 mV), fed where an assumed chip TopMetal2 grid of 200 um pitch crosses the TopMetal1 straps | sign-off 04, ir |
-| Static IR drop ≤ 3% per rail and power, shift workload | 54.5 mW over 1,000 shift cycles at 25 MHz, of it 19.0 mW in the clock trees; IR drop 0.038% (0.46 mV) | make signoff-shift-power on layout run 20 |
-| Power (workload run, typical corner) | 97.5 mW, of it 36.7 mW in the clock trees | sign-off 04, power |
-| DRC (no waiver) and LVS | pass (main rules; density and extra rules not run) | sign-off 04, drc, lvs |
-| Line rate on both ports both ways (FIGURE line_rate_pct 100) | 100 in the workload run (goal passes) | sign-off 04, bench and goals |
-| Cells about 95,000 (planned size; sign-off ceiling 190,000) | 98,163 cells, 93,056 without buffers and ties, 25,835 registers | synthesis of commit d2f49f1; [runs/sizing.rst](runs/sizing.rst) |
-| Die area at most 6.9 mm2 (goal) | 6.75 mm2 (3,069 x 2,200 um) | sign-off 04, goals |
+| Clock 117.5 MHz (8.51 ns), func and shift, slow, typical and fast corners, 5% OCV | setup and hold met in both modes at every corner, worst setup +0.066 ns, worst hold +0.080 ns (transmit lanes, slow corner); core reset recovery +0.401 ns (slow) | sign-off 07, slack |
+| Placed WNS within 5% of the period (-0.43 ns), slow corner, func | -0.117 ns | layout run 21, place report |
+| RGMII transmit lanes within ±0.3 ns of TXC at both corners | -208 to +122 ps slow, -83 to +55 ps fast (window -250 to +150 ps, with the common-path credit) | layout run 21, our lane check; views/rgmii_lanes.rst |
+| RGMII receive lanes captured with positive setup and hold at both corners | at least +227 ps setup and +519 ps hold | layout run 21, our lane check |
+| TXC duty cycle 45 to 55% | 49.5 to 51.0% slow, 49.8 to 50.4% fast | layout run 21, our target check |
+| Skew among each port's launch or capture flops ≤ 150 ps, both modes | func: 117 ps slow, 51 ps fast; shift: 128 ps slow, 60 ps fast | layout run 21, our target check |
+| clk_core skew ≤ 0.6 ns (SRAM clock pins included), both modes | 0.414 ns slow, 0.181 ns fast | layout run 21, our target check |
+| clk_core insertion delay ≤ 2.7 ns, both modes | func: 2.512 ns slow, 1.007 ns fast; shift (from scan_clk): 2.435 ns slow, 0.973 ns fast | layout run 21, our target check |
+| clk_bus balanced to clk_core within 0.2 ns (plan), anchored on the clk_core registers | inside the register range at both corners (-0.097 ns slow, -0.017 ns fast) | layout run 21, our target check |
+| clk_bus delivered within 0.1 ns of clk_core (integration notes) | timed as inter-clock uncertainty both ways: setup +1.140 ns (slow), hold +0.308 ns (fast) | layout run 21, our flat timing ([runs/power_1_1.rst](runs/power_1_1.rst)) |
+| Scan capture timing (test_mode 1, scan_en 0, 40 ns) | worst setup +0.150 ns (slow, the 8.51 ns bound on the rst_core_n tree), worst hold +0.092 ns (fast) | layout run 21, our capture check |
+| SRAM read and input hold (review finding R19) | read at least +0.608 ns slow, SRAM clocks 0.074 ns behind to 0.227 ns ahead of the register mean | layout run 21, SRAM slack report |
+| Clock gate enables timed at every corner in both modes | worst setup +0.490 ns (slow, func), worst hold +0.252 ns (fast), 1,256 gates | layout run 21, `make report-gate-enables` |
+| Clocks: built trees, slew, registers at ports near their mean (sign-off clocks), both modes | pass | sign-off 07, clocks and electrical |
+| Utilization 56% (the rule that sized the core) | 56.9% routed; the core keeps release 1.0's size, sized by the rule for release 1.0's netlist, so the smaller netlist fills less of it | sign-off 07, placement |
+| Static IR drop ≤ 3% per rail, func workload | 0.077% (0.93 mV), fed where an assumed chip TopMetal2 grid of 200 um pitch crosses the TopMetal1 straps | sign-off 07, ir |
+| Static IR drop ≤ 3% per rail and power, shift workload | 52.5 mW over 1,000 shift cycles at 25 MHz (54.5 mW at release 1.0); IR drop 0.045% (0.55 mV) | make signoff-shift-power on layout run 21 |
+| Power (workload run, typical corner), goal at most 68 mW | 53.0 mW (97.5 mW at release 1.0), of it 18.1 mW in the clock trees | sign-off 07, power and goals |
+| DRC (no waiver) and LVS | pass (main rules; density and extra rules not run) | sign-off 07, drc, lvs |
+| Line rate on both ports both ways (FIGURE line_rate_pct 100) | 100 in the workload run (goal passes) | sign-off 07, bench and goals |
+| Cells about 95,000 (planned size; sign-off ceiling 190,000) | 95,074 cells, 90,293 without buffers and ties, 25,835 registers | synthesis of release 1.1 |
+| Die area at most 6.9 mm2 (goal) | 6.75 mm2 (3,068.16 x 2,199.96 um, release 1.0's outline) | sign-off 07, goals |
 
 The planned size is about 95,000 cells. The first estimate of about 31,000 did not hold for the specified
 function (the registers alone come to about 25,000), and the specification's size was corrected to the
@@ -106,7 +117,7 @@ counts. The die, 3,069 x 2,200 um (6.75 mm2), lies inside the specification's di
 | [doc/interface.rst](doc/interface.rst) | ports, frame formats, register map, ordering and reset behaviour, as verified |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration |
 | [doc/design_review.rst](doc/design_review.rst) | review findings of the plan, their fixes and what covers them |
-| [doc/release_notes.rst](doc/release_notes.rst) | release 1.0: views and their SHA-256 sums, figures at every corner and mode, open items, limitations |
+| [doc/release_notes.rst](doc/release_notes.rst) | release 1.1 (power by group before and after, what changed and why) and release 1.0: views and their SHA-256 sums, figures at every corner and mode, open items, limitations |
 | [views/](views/) | the committed hand-off views (LEF, Liberty, SDCs, scan description, lane tables) |
 | [runs/](runs/) | the table of layout and sign-off runs and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | the synthesis, layout, simulation and equivalence tools, their versions and which step each runs |
@@ -134,6 +145,11 @@ verdict SIGNOFF PASS counts as signed off. The IHP SG13G2 PDK is read from `$PDK
 | `make signoff-extra-drc` | the kit's extra DRC rules on the final layout, which sign-off leaves out above 10,000 cells (`signoff/tsn_controller_extra_drc.toml`) |
 | `make signoff THREADS=8` | the whole flow from a clean checkout to the ECO round's GDS and the views, then `signoff run` (`SIGNOFF_OPTIONS=--release` for a release run) and our own checks; the layout repeats exactly at 8 threads |
 | `make signoff-shift-power` | sign-off's power and IR checks in shift mode, on a workload that shifts random data through every chain (`signoff/tsn_controller_shift.toml`) |
+| `make equiv-release` | synthesizes release 1.0 from commit 3f7127b and proves our netlist against it register by register, clock gates taken as enables |
+| `make check-outline` | the built abstract against release 1.0's: size, every pin's name, direction, layer and box, and the supply straps |
+| `make power-groups`, `make power-stage POWER_STAGE=...` | sign-off's per-instance power table summed by group, unit and register word (`scripts/reports/power_groups.py`); sign-off's power check alone on another stage's database |
+| `make report-gate-enables` | setup and hold of every clock gate's enable at both corners in both modes |
+| `make check-power-table` | the power table script on a small table and netlist against its expected output |
 | `make check-targets check-lanes check-capture check-scan check-xprop` | our own checks of what sign-off does not measure: clock skew and insertion and port flop skew in func and shift, TXC duty cycle, per-lane RGMII tables, utilization, scan capture timing, the scan flush and the four-state reset run |
 
 `build/` holds every result and is never committed. Each stage reruns when the content of its inputs changes.
