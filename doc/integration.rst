@@ -320,7 +320,9 @@ What was not checked or not signed off
 --------------------------------------
 
 Sign-off 07 on layout run 21 passed every check but two that judge the verification
-(mutants and faults, see the release notes), so release 1.1 is not yet signed off. The following were not run, not judged by
+(mutants and faults, see the release notes), so release 1.1 is not yet signed off. The
+faults were rewritten for the release 1.1 RTL and pass; the mutant draw needs testbench cases that this
+release could not add. The following were not run, not judged by
 sign-off, or are known to be open.
 
 ========================================= ==============================================================================

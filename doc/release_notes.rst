@@ -104,7 +104,8 @@ Cells, about 95,000 (ceiling 190,000)               95,065, of them 90,284 logic
 Die area at most 6.9 mm²                            6.75 mm², release 1.0's outline and pins
 Line rate on both ports                             100% in the workload run
 Test coverage, mutants                              coverage passes; mutants 25 of 30 (83.3%), under the
-                                                    85% bar, 17 of 20 in control
+                                                    85% bar, 17 of 20 in control (pending: the
+                                                    testbench is locked for this release)
 ==================================================  ====================================================
 
 Weaknesses found on the way: the reset trees are long buffer chains across the

@@ -50,7 +50,8 @@ table_write_mixed_halves, time_adjust_odd, link_entry_5_without_write, tx_count_
 tx_bytes_without_pad) were written against release 1.0's RTL and no longer apply where the units now hold their
 registers behind clock gates. The fault model_port_arc loosens one model arc by 5 ps, which the 30 ps input margin
 of release 1.1 now absorbs, so the model stays pessimistic and the check passes. These are faults of the checks'
-own tests, not of the design, and are rewritten against the release 1.1 RTL and views.
+own tests, not of the design. They were rewritten against the release 1.1 RTL and views (commit 329e14c), and
+``signoff run --only faults -j 14`` on that commit passed all 49 entries in 31 minutes.
 
 Figures: power 53.011 mW, setup +0.066 ns, hold +0.080 ns, IR drop 0.077% (0.93 mV), utilization 56.9%, record
 within 2% of runs/signoff.csv.

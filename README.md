@@ -27,10 +27,11 @@ on 12 cores), passed 30 checks, the lock, rebuilt views, equivalence, timing, po
 and the record among them, and failed two: **mutants** and **faults**, so release 1.1 is **not signed off**
 ([runs/signoff_07_release.rst](runs/signoff_07_release.rst)). The mutant draw is made anew from the RTL and
 caught 25 of 30 (83.3%, the bar is 85%); killing the survivors needs new testbench cases, and the testbench is
-locked for this release, so that item blocks the release. Seven of the RTL faults are patches written against
-release 1.0's RTL that no longer apply to the gated units, and the timing model's port fault loosens an arc by
-less than the new 30 ps margin; these are being rewritten against the release 1.1 RTL. Our own checks all pass
-on run 21.
+locked for this release, so that item blocks the release; it stands in [signoff/pending](signoff/pending).
+Seven of the RTL faults were patches written against release 1.0's RTL that no longer applied to the gated
+units, and the timing model's port fault loosened an arc by less than the new 30 ps margin. They are rewritten
+(commit 329e14c), and `signoff run --only faults` then passed all 49. Our own checks all pass on run 21. With
+the mutants row on the pending list, a whole run would end in SIGNOFF OPEN, not PASS; that run was not made.
 
 Release 1.0 stays buildable and named: it is commit 3f7127b, and the repository keeps no tags, so releases are
 named by commit.
