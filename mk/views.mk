@@ -120,3 +120,45 @@ check-model-ports: check-model
 	$(PYTHON) scripts/checks/model_check.py ports --slow $(TIMING_MODEL_DIR)/ports_slow.txt \
 	  --fast $(TIMING_MODEL_DIR)/ports_fast.txt --flat-slow $(TIMING_MODEL_DIR)/flat_slow.txt \
 	  --flat-fast $(TIMING_MODEL_DIR)/flat_fast.txt --pessimism $(MODEL_PESSIMISM)
+
+# Reference registers of the host stream and AXI4-Lite budgets, sign-off's against ours
+# Both pins are timed on LAYOUT with sign-off's own parasitics, once with the kit's cell libraries as our flat session
+# reads them and once with the flow platform's as sign-off reads them. The margin is the views' own.
+SIGNOFF_DIR ?= $(SIGNOFF_OUT)
+LAYOUT ?= $(CHECK_DB)
+REFERENCE_DIR ?= $(BUILD)/reference_spread
+REFERENCE_MARGIN_PS ?= $(shell sed -n 's/.*"--reference-margin-ps".*default=\([0-9.]*\).*/\1/p' flow/model_margin.py)
+REFERENCE_WINDOW_PS ?= 2
+REFERENCE_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+REFERENCE_PLATFORM_LIBS ?= $(FLOW_PLATFORM)/lib
+reference_timing = $(SIGNOFF_DIR)/timing/func/$(lastword $(subst :, ,$(1)))
+
+.PHONY: report-reference-spread
+report-reference-spread:
+	$(call require,$(LAYOUT) $(CHECK_SDC) $(foreach pair,$(REFERENCE_CORNERS),\
+	  $(SIGNOFF_DIR)/parasitics/$(lastword $(subst :, ,$(pair))).spef \
+	  $(call reference_timing,$(pair))/effective.sdc $(call reference_timing,$(pair))/sta.tsv))
+	@mkdir -p $(REFERENCE_DIR)
+	@for pair in $(REFERENCE_CORNERS); do \
+	  corner=$${pair%%:*}; signoff_corner=$${pair#*:}; \
+	  $(PYTHON) scripts/reports/reference_spread.py picks $(SIGNOFF_DIR)/timing/func/$$signoff_corner/effective.sdc \
+	    > $(REFERENCE_DIR)/signoff_$$corner.txt || { cat $(REFERENCE_DIR)/signoff_$$corner.txt; exit 1; }; \
+	  for libraries in kit platform; do \
+	    cell_libs=; \
+	    if [ $$libraries = platform ]; then cell_libs=CHECK_CELL_LIB_DIR=$(REFERENCE_PLATFORM_LIBS); fi; \
+	    name=$${libraries}_$$corner; \
+	    env $$cell_libs CHECK_CORNER=$$corner CHECK_DB=$(LAYOUT) CHECK_SPEF=$(SIGNOFF_DIR)/parasitics/$$signoff_corner.spef \
+	    CHECK_SDC=$(CHECK_SDC) CHECK_OUT=$(REFERENCE_DIR)/$$name.txt \
+	    REFERENCE_SIGNOFF_PINS="$$(cat $(REFERENCE_DIR)/signoff_$$corner.txt)" \
+	    timeout $(CHECK_TIMEOUT) taskset -c $(CHECK_CPUS) $(TIMER) scripts/reports/reference_spread.tcl \
+	      > $(REFERENCE_DIR)/$$name.log 2>&1 \
+	      || { tail -n 5 $(REFERENCE_DIR)/$$name.log; echo "FAIL the timer stopped on $$name"; exit 1; }; \
+	    echo "timed $$name"; \
+	  done; \
+	done
+	@$(PYTHON) scripts/reports/reference_spread.py judge --margin "$(REFERENCE_MARGIN_PS)" \
+	  --window $(REFERENCE_WINDOW_PS) $(foreach pair,$(REFERENCE_CORNERS),--corner $(firstword $(subst :, ,$(pair))) \
+	  $(REFERENCE_DIR)/kit_$(firstword $(subst :, ,$(pair))).txt \
+	  $(REFERENCE_DIR)/platform_$(firstword $(subst :, ,$(pair))).txt \
+	  $(call reference_timing,$(pair))/effective.sdc $(call reference_timing,$(pair))/sta.tsv) \
+	  > $(REFERENCE_DIR)/verdict.txt; status=$$?; cat $(REFERENCE_DIR)/verdict.txt; exit $$status

@@ -20,11 +20,21 @@ switch $corner {
     set cell_corner fast_1p32V_m40C
     set sram_corner fast_1p32V_m55C
   }
+  typ {
+    set cell_corner typ_1p20V_25C
+    set sram_corner typ_1p20V_25C
+  }
   default {
     error "unknown corner $corner"
   }
 }
-read_liberty $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+# CHECK_CELL_LIB_DIR can name another folder of the kit's cell libraries, such as the flow platform's that sign-off
+# reads, whose revision differs by a few picoseconds.
+set cell_lib_dir $kit_ref/sg13g2_stdcell/lib
+if {[info exists ::env(CHECK_CELL_LIB_DIR)]} {
+  set cell_lib_dir $::env(CHECK_CELL_LIB_DIR)
+}
+read_liberty $cell_lib_dir/sg13g2_stdcell_$cell_corner.lib
 foreach master $sram_masters {
   read_liberty $kit_ref/sg13g2_sram/lib/${master}_$sram_corner.lib
 }
