@@ -360,9 +360,11 @@ Workload transmit lengths                 The workload run transmits minimum fra
 Meter reference vectors                   The meter model's vectors are not used. The metering check compares against
                                           a band of green and yellow counts instead.
 Timing model reference registers          The model is checked against our flat timing, which picks the reference
-                                          registers before the parasitics are read. Sign-off's run on release 1.0
-                                          picked others, up to 28 ps earlier; the 30 ps input margin covers that
-                                          by reasoning, not by a timing run on release 1.1.
+                                          registers before the parasitics are read. Sign-off picks others. On layout
+                                          run 21 with sign-off 07's parasitics (``make report-reference-spread``), its
+                                          clk_core register arrives 31 to 35 ps later than ours at setup at the slow
+                                          corner, which is more than the 30 ps input margin. The other corners and
+                                          clk_bus stay inside it.
 Reset tree recovery                       The reset trees are long buffer chains across the die. The core reset's
                                           recovery keeps little margin at the slow corner (see the release notes),
                                           and the ECO round leaves their nets to resizing so that repair does not

@@ -30,7 +30,7 @@ caught 25 of 30 (83.3%, the bar is 85%); killing the survivors needs new testben
 locked for this release, so that item blocks the release; it stands in [signoff/pending](signoff/pending).
 Seven of the RTL faults were patches written against release 1.0's RTL that no longer applied to the gated
 units, and the timing model's port fault loosened an arc by less than the new 30 ps margin. They are rewritten
-(commit 329e14c), and `signoff run --only faults` then passed all 49. Our own checks all pass on run 21. With
+(commit 329e14c), and `signoff run --only faults` then passed all 49. Our own checks all pass on run 21. The budgets' reference register that sign-off picks was timed against ours on run 21 (`make report-reference-spread`), and at the slow corner it arrives 31 to 35 ps later at setup, more than the timing model's 30 ps input margin ([runs/model_reference_run21.rst](runs/model_reference_run21.rst), pending row model_reference). With
 the mutants row on the pending list, a whole run would end in SIGNOFF OPEN, not PASS; that run was not made.
 
 Release 1.0 stays buildable and named: it is commit 3f7127b, and the repository keeps no tags, so releases are
