@@ -2,9 +2,11 @@ Reference registers of the port budgets, layout run 21
 ======================================================
 
 The block's constraints count the host stream budgets from one clk_core register clock pin and the AXI4-Lite
-budgets from one clk_bus pin, the pin whose midway arrival (between early and late) lies nearest the mean of the
-clock's registers. The rule comes from the constraints' helper (``at_mean_arrival``), so the pin depends on the
-timing that the session has when it reads the constraints. Our flat session reads its constraints before its
+budgets from one clk_bus pin (``set_input_delay`` and ``set_output_delay`` with the words that
+``at_mean_arrival`` returns, in the func constraints). That procedure comes with sign-off's SDC procedures. It
+takes the rising-edge registers of the clock, leaving out macros and clock gates, and picks the one whose midway
+arrival (between early and late) lies nearest the mean of them all, ties going by name. It ranks them by whatever
+timing the session has when it reads the constraints. Our flat session reads its constraints before its
 parasitics, so its pick sees no wires. Sign-off reads its own extraction first. The views add 30 ps to every host
 stream and AXI4-Lite input check to cover the gap, a figure sized on layout run 20. Here we time it on layout
 run 21 (the 6_eco layout of release 1.1) against sign-off 07's own output.

@@ -30,7 +30,7 @@ foreach {clock name} $::env(REFERENCE_SIGNOFF_PINS) {
 }
 
 # Every candidate of the rule, with its early and late arrival
-# These are the registers that the constraints' helper ranks in this timer: rising edge, no macro, and no cell that
+# These are the registers that at_mean_arrival ranks in this timer: rising edge, no macro, and no cell that
 # drives a clock (gates, dividers). Sign-off's own timer counts a few more or fewer.
 foreach clock $reference_clocks {
   set count 0
