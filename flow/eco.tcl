@@ -46,37 +46,18 @@ if {[file exists $eco_edits]} {
   source $eco_edits
 }
 # Reset trees
-# The reset of each domain reaches its registers through a long buffer tree
-# that the route stage sized on its own wires. Repair on the extracted wires
-# buffered some of its nets again against coupling from their neighbours,
-# which no limit asks for, and put the recovery of the core reset 2.9 ns out
-# on one layout. The trees keep the routed buffers: their nets are left to
-# resizing alone.
-set reset_nets {}
-foreach inst [$block getInsts] {
-  if {![string match *reset_sync.u_bypass_reset* [$inst getName]]} {
-    continue
-  }
-  set pending [list [[$inst findITerm X] getNet]]
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {$net eq "NULL" || [lsearch -exact $reset_nets [$net getName]] >= 0} {
-      continue
-    }
-    lappend reset_nets [$net getName]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
-        lappend pending [[[$iterm getInst] getFirstOutput] getNet]
-      }
-    }
+# The trees that the place stage built keep their dont_touch marks in the
+# database, so repair here may resize their cells but not restructure them.
+set reset_nets 0
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch] && [regexp {^reset_(core|bus|tx|rxa|rxb)_} [$net getName]]} {
+    incr reset_nets
   }
 }
-if {[llength $reset_nets] == 0} {
-  error "no reset tree found behind the reset bypasses"
+if {$reset_nets == 0} {
+  error "no marked reset tree net in the database"
 }
-set_dont_touch [get_nets $reset_nets]
-puts "eco: [llength $reset_nets] reset tree nets left to resizing"
+puts "eco: $reset_nets reset tree nets left to resizing"
 
 # scan_en is lifted from its case analysis in both modes for the repair of
 # slew and load, since the nets behind it count as constant under it.

@@ -343,6 +343,9 @@ for {set stage 0} {$stage < $scan_clock_stages} {incr stage} {
 }
 lappend scan_chain_nets [get_nets -of_objects $load]
 
+# Reset trees, ahead of any repair
+source $::env(FLOW_DIR)/reset_trees.tcl
+
 # Sizing and buffering must leave the hand-placed cells and the transmit
 # lanes' nets as they are.
 foreach inst $hand_placed {

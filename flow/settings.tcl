@@ -153,6 +153,25 @@ set rgmii_combine_cell sg13g2_xnor2_1
 set rgmii_drive_cell sg13g2_inv_2
 set rgmii_txc_drive_cell sg13g2_inv_1
 
+# Reset trees (flow/reset_trees.tcl)
+# The kit's fanout limit of 8 sets the group size. A buffer takes the smallest
+# size whose bound covers its pins and wire, loads in pF. The bounds are a
+# tenth of each size's own load limit. At a fifth, the router's repair found
+# up to 24 tree nets whose neighbours' switching could flip them, most of them
+# long level 2 and 3 nets on sg13g2_buf_2.
+set reset_root_pattern {*_reset_sync.u_bypass_reset}
+set reset_domains 5
+set reset_tree_fanout 8
+set reset_tree_sizes {sg13g2_buf_2 0.06 sg13g2_buf_4 0.12 sg13g2_buf_8 0.24 sg13g2_buf_16 0.48}
+set reset_tree_input_caps {sg13g2_buf_2 0.0025 sg13g2_buf_4 0.0035 sg13g2_buf_8 0.0080 sg13g2_buf_16 0.0159}
+set reset_pin_cap 0.0050
+set reset_tree_wire_cap 0.000173
+set reset_tree_keepout 10.0
+# Two delay cells at each root, about 1.2 ns at the slow corner, lift the
+# removal slack of every domain above 2 ns. Without them the rx domains had
+# 1.1 ns and the core 1.5 ns, while the core's recovery had 4.9 ns.
+set reset_root_delay {sg13g2_dlygate4sd3_1 2}
+
 # Clock tree stage
 set domain_clock_ports {clk_core clk_bus clk_tx rxc_a rxc_b}
 set cts_max_skew 0.3

@@ -59,7 +59,7 @@ $(PNR_DIR)/floorplan.stamp: flow-force $(FLOW_NETLIST)
 	$(call write_stamp, cat flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(FLOW_NETLIST) $(FLOW_SDC); $(call settings_of,Floorplan); echo '$(PNR_RUN)')
 
 $(PNR_DIR)/place.stamp: $(PNR_DIR)/floorplan.stamp flow-force
-	$(call write_stamp, cat $(PNR_DIR)/floorplan.stamp flow/place.tcl flow/scan_stitch.tcl $(FLOW_SDC_SHIFT); $(call settings_of,Place))
+	$(call write_stamp, cat $(PNR_DIR)/floorplan.stamp flow/place.tcl flow/scan_stitch.tcl flow/reset_trees.tcl $(FLOW_SDC_SHIFT); $(call settings_of,Place))
 
 $(PNR_DIR)/cts.stamp: $(PNR_DIR)/place.stamp flow-force
 	$(call write_stamp, cat $(PNR_DIR)/place.stamp flow/cts.tcl flow/sram_clocks.tcl flow/scenes.tcl; $(call settings_of,Clock); echo '$(PNR_CTS_OPTIONS)')
