@@ -90,6 +90,27 @@ check-capture:
 	done
 	$(PYTHON) scripts/checks/report_targets.py capture $(CHECK_DIR)/capture_slow.txt $(CHECK_DIR)/capture_fast.txt
 
+# Reset trees: structure, insertion and margins at the slow corner in func and capture, and the fast corner for
+# the record. Recovery, removal and the capture bound must each keep RESET_MARGIN.
+RESET_MARGIN ?= 2.0
+.PHONY: check-reset-trees
+check-reset-trees:
+	$(call require,$(CHECK_DB) $(CHECK_SPEF_SLOW) $(CHECK_SPEF_FAST) $(CHECK_SDC) $(CHECK_SDC_CAPTURE))
+	@mkdir -p $(CHECK_DIR)
+	@for run in func:slow func:fast capture:slow; do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
+	  if [ $$corner = slow ]; then spef=$(CHECK_SPEF_SLOW); else spef=$(CHECK_SPEF_FAST); fi; \
+	  if [ $$mode = func ]; then sdc=$(CHECK_SDC); else sdc=$(CHECK_SDC_CAPTURE); fi; \
+	  name=reset_trees_$${mode}_$$corner; rm -f $(CHECK_DIR)/$$name.txt; \
+	  CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_DB=$(CHECK_DB) CHECK_SPEF=$$spef CHECK_SDC=$$sdc \
+	  CHECK_OUT=$(CHECK_DIR)/$$name.txt \
+	  timeout $(CHECK_TIMEOUT) taskset -c $(CHECK_CPUS) $(TIMER) scripts/reports/reset_tree.tcl \
+	    > $(CHECK_DIR)/$$name.log 2>&1 \
+	    || { tail -n 5 $(CHECK_DIR)/$$name.log; echo "FAIL the timer stopped at the $$corner corner in $$mode"; exit 1; }; \
+	done
+	$(PYTHON) scripts/checks/reset_margins.py --margin $(RESET_MARGIN) $(CHECK_DIR)/reset_trees_func_slow.txt \
+	  $(CHECK_DIR)/reset_trees_capture_slow.txt
+
 # Scan shift with a flush pattern through every chain
 # $(call scan_flush,NETLIST,CHAINS,FOLDER)
 define scan_flush
@@ -158,6 +179,10 @@ check-selftest: check-simulator
 	  $(CHECK_CASES)/capture_slow.txt $(CHECK_CASES)/capture_bad_fast.txt,hold at fast)
 	$(call expect_failure,cut timing report,$(PYTHON) scripts/checks/report_targets.py targets \
 	  $(CHECK_CASES)/targets_cut.txt $(CHECK_CASES)/targets_bad_fast.txt,$(CHECK_CASES)/targets_cut.txt has no)
+	$(call expect_failure,reset removal under its margin,$(PYTHON) scripts/checks/reset_margins.py --margin 2.0 \
+	  $(CHECK_CASES)/reset_trees_short_removal.txt $(CHECK_CASES)/reset_trees_capture_slow.txt,func slow u_tx_reset_sync removal +1.417)
+	$(call expect_failure,cut reset tree report,$(PYTHON) scripts/checks/reset_margins.py --margin 2.0 \
+	  $(CHECK_CASES)/reset_trees_short_removal.txt $(CHECK_CASES)/reset_trees_cut.txt,$(CHECK_CASES)/reset_trees_cut.txt has no end mark)
 	$(call expect_failure,chain behind a closed clock gate,$(MAKE) --no-print-directory -s check-selftest-scan,chain 5)
 	$(call expect_failure,unreset valid,$(MAKE) --no-print-directory -s check-selftest-xprop,seed 1: m_axis_rx_tvalid)
 	@echo "PASS every check failed on its bad input"
