@@ -200,6 +200,10 @@ set sram_clock_pins {A_CLK B_CLK}
 set sram_clock_advance {0.1 0.2}
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Taps more than 1.6 mm from their macro are not tried: two at 2.1 and 2.2 mm
+# came out 0.2 ns further ahead once extracted than their global routes said,
+# with 0.5 ns edges at the macros.
+set sram_clock_reach 1600.0
 set rgmii_clock_buffer sg13g2_buf_4
 set rgmii_clock_inverter sg13g2_inv_4
 set bus_clock_balance 0.2

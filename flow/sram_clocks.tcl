@@ -86,7 +86,9 @@ proc branch_nets {net} {
 # the advance best, by a rough delay of the buffer and that wire, are tried in
 # turn, and the one measured nearest is kept. The clock tree stage runs this
 # after the tree and after setup repair, the route stage once more on global
-# routes.
+# routes. Taps further than sram_clock_reach from the macro are not tried,
+# since the estimates of such long wires missed their extracted delay by up
+# to 0.2 ns.
 proc move_beside {inst driver} {
   set box [$driver getBBox]
   $inst setLocation [$box xMax] [$box yMin]
@@ -95,7 +97,7 @@ proc move_beside {inst driver} {
 
 proc tune_sram_clocks {} {
   global sram_clocks sram_buffers sram_clock_advance sram_clock_buffer sram_clock_buffer_sizes macro_halo row_height dbu db \
-    core_clock_pins
+    core_clock_pins sram_clock_reach
   set register_latency [mean_arrival $core_clock_pins]
   set advance [expr {([lindex $sram_clock_advance 0] + [lindex $sram_clock_advance 1]) / 2}]
   foreach entry $sram_clocks {
@@ -106,10 +108,20 @@ proc tune_sram_clocks {} {
     set pin_y [expr {[$macro getOrient] eq "MX" ? [$box yMax] : [$box yMin]}]
     set buffer_y [expr {double($pin_y) / $dbu + ([$macro getOrient] eq "MX" ? 1 : -1) * ($macro_halo + $row_height)}]
     set candidates {}
+    set far {}
     foreach candidate [branch_nets $branch] {
       lassign $candidate net arrival place
       set distance [expr {abs([lindex $place 0] - $macro_x) + abs([lindex $place 1] - $buffer_y)}]
-      lappend candidates [list $net [expr {$register_latency - ($arrival + 0.15 + 0.0003 * $distance)}]]
+      set estimate [list $net [expr {$register_latency - ($arrival + 0.15 + 0.0003 * $distance)}]]
+      if {$distance > $sram_clock_reach} {
+        lappend far $estimate
+      } else {
+        lappend candidates $estimate
+      }
+    }
+    if {[llength $candidates] == 0} {
+      puts "sram clock: $name has no tap within reach"
+      set candidates $far
     }
 
     # Each trial corrects the rough estimate of the next by the error that
