@@ -170,6 +170,30 @@ set_cts_config -skip_nets $branch_nets
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -sink_clustering_buffer $cts_leaf_buffer -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$::env(FLOW_CTS_OPTIONS)
 set_propagated_clock [all_clocks]
+
+# clk_core reaches its mux straight from the pin, as scan_clk does. The tree
+# builder put a root buffer on that one short net, which added about 0.09 ns
+# to every clk_core pin in func alone and left the deepest gated branch past
+# the 2.7 ns insertion target on one layout.
+set port_net [[$block findBTerm clk_core] getNet]
+set core_mux [clock_mux_of clk_core]
+unset_dont_touch [get_cells [$core_mux getName]]
+foreach iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+    set buffered_net [[$inst findITerm X] getNet]
+    foreach load [$buffered_net getITerms] {
+      if {[$load getInst] ne $inst} {
+        $load disconnect
+        $load connect $port_net
+      }
+    }
+    puts "clk_core: root buffer [$inst getName] taken out"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $buffered_net
+  }
+}
+set_dont_touch [get_cells [$core_mux getName]]
 detailed_placement
 estimate_parasitics -placement
 
