@@ -264,6 +264,12 @@ set eco_tap_tolerance 0.05
 set eco_tap_reach 80.0
 # The kit's Liberty fanout limit, which a tap must leave room for
 set eco_tap_fanout 8
+# Latest clk_core register clock pin after the round, at the slow corner. The
+# target is 2.7 ns, and the rest is left for the final extraction.
+set eco_clock_latest 2.64
+set eco_clock_rounds 40
+set eco_gate_reach 150.0
+set core_clock_mux u_core_clock_mux.u_cell
 
 # Views stage
 # Corners of the hand-off views, as the ends of the cell and SRAM Liberty names.
