@@ -375,6 +375,34 @@ set_case_analysis 0 [get_ports $scan_enable_port]
 detailed_placement
 check_placement
 
+# Every input that now meets only buffers keeps them. On one layout the clock
+# tree stage's setup repair took a reset synchronizer's first flop off its
+# port buffer and onto the port itself. Clock ports are left to the tree.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set kept_ports 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [lsearch -exact $clock_ports [$bterm getName]] >= 0} {
+    continue
+  }
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    if {![regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 0
+    }
+  }
+  if {$buffered && [llength [$net getITerms]] > 0} {
+    set_dont_touch [get_nets [$net getName]]
+    incr kept_ports
+  }
+}
+puts "port buffers kept on $kept_ports inputs"
+
 # Timing at the slow corner
 # The transmit lanes are timed against TXC, which their own clk_tx flops
 # launch, so that relation only holds with both sides propagated. The other
