@@ -204,6 +204,8 @@ set sram_clock_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_1
 # came out 0.2 ns further ahead once extracted than their global routes said,
 # with 0.5 ns edges at the macros.
 set sram_clock_reach 1600.0
+# The kit's Liberty fanout limit, which a tap must leave room for
+set sram_clock_tap_fanout 8
 set rgmii_clock_buffer sg13g2_buf_4
 set rgmii_clock_inverter sg13g2_inv_4
 set bus_clock_balance 0.2

@@ -86,7 +86,8 @@ proc branch_nets {net} {
 # the advance best, by a rough delay of the buffer and that wire, are tried in
 # turn, and the one measured nearest is kept. The clock tree stage runs this
 # after the tree and after setup repair, the route stage once more on global
-# routes. Taps further than sram_clock_reach from the macro are not tried,
+# routes. Nets without room for another load under the kit's fanout limit
+# are not tried, nor are taps further than sram_clock_reach from the macro,
 # since the estimates of such long wires missed their extracted delay by up
 # to 0.2 ns.
 proc move_beside {inst driver} {
@@ -97,7 +98,7 @@ proc move_beside {inst driver} {
 
 proc tune_sram_clocks {} {
   global sram_clocks sram_buffers sram_clock_advance sram_clock_buffer sram_clock_buffer_sizes macro_halo row_height dbu db \
-    core_clock_pins sram_clock_reach
+    core_clock_pins sram_clock_reach sram_clock_tap_fanout
   set register_latency [mean_arrival $core_clock_pins]
   set advance [expr {([lindex $sram_clock_advance 0] + [lindex $sram_clock_advance 1]) / 2}]
   foreach entry $sram_clocks {
@@ -113,6 +114,15 @@ proc tune_sram_clocks {} {
       lassign $candidate net arrival place
       set distance [expr {abs([lindex $place 0] - $macro_x) + abs([lindex $place 1] - $buffer_y)}]
       set estimate [list $net [expr {$register_latency - ($arrival + 0.15 + 0.0003 * $distance)}]]
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![is_sram_buffer [$iterm getInst]]} {
+          incr loads
+        }
+      }
+      if {$loads >= $sram_clock_tap_fanout} {
+        continue
+      }
       if {$distance > $sram_clock_reach} {
         lappend far $estimate
       } else {
