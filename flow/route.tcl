@@ -97,6 +97,78 @@ dict for {name buffer} $sram_buffers {
 # Repair on global routes, with the SRAM clocks as set
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# Late clock branches
+# The deepest gated branches of clk_core, three buffer levels under a word
+# gate of mac_merge_tx at the sixth level, ended past the 2.7 ns insertion
+# target once extracted. While the latest register clock pin is more than
+# late_clock_spread past the registers' mean, the buffers on its clock path
+# are made stronger one at a time, nearest first, and a swap that does not
+# bring that pin earlier is undone. The global-route estimates read the whole
+# tree about 0.5 ns later than extraction, so the bound is on the spread. Done in the ECO round, the same swaps had their nets routed again
+# there, and one leaf net came out long enough to put its registers 0.2 ns
+# later than before.
+proc clock_path_buffers {pin} {
+  global block clock_gate_pattern
+  set iterm [[$block findInst [get_full_name [get_property $pin instance]]] findITerm [get_property $pin lib_pin_name]]
+  set net [$iterm getNet]
+  set found {}
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set inst [[$net getFirstOutput] getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_buf_} $master]} {
+      lappend found $inst
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp $clock_gate_pattern $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return $found
+}
+
+proc latest_pin {pins} {
+  set latest {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && abs($arrival) < 1e6 && ($latest eq {} || $arrival > [lindex $latest 0])} {
+      set latest [list $arrival $pin]
+    }
+  }
+  return $latest
+}
+
+set tried_buffers {}
+for {set round 0} {$round < $late_clock_rounds} {incr round} {
+  lassign [latest_pin $core_clock_pins] latest pin
+  set mean [mean_arrival $core_clock_pins]
+  if {$latest - $mean <= $late_clock_spread} {
+    break
+  }
+  set improved 0
+  foreach inst [clock_path_buffers $pin] {
+    if {[lsearch -exact $tried_buffers [$inst getName]] >= 0
+        || ![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> drive] || $drive >= 16} {
+      continue
+    }
+    lappend tried_buffers [$inst getName]
+    set master [[$inst getMaster] getName]
+    $inst swapMaster [$db findMaster sg13g2_buf_[expr {$drive * 2}]]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival < $latest - 0.005} {
+      puts [format "late clock: %s %s to %s, %s from %.3f to %.3f ns (mean %.3f ns)" [$inst getName] $master \
+        [[$inst getMaster] getName] [get_full_name $pin] $latest $arrival $mean]
+      set improved 1
+      break
+    }
+    $inst swapMaster [$db findMaster $master]
+  }
+  if {!$improved} {
+    puts [format "late clock: %s stays at %.3f ns (mean %.3f ns)" [get_full_name $pin] $latest $mean]
+    break
+  }
+}
 repair_design -slew_margin $repair_margin_pct -cap_margin $repair_margin_pct
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -245,6 +245,14 @@ set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.0 Metal5 0.05}
 # buffer that repair had left just under its limit came out 0.4% over there.
 set repair_margin_pct 5
 
+# Most that the latest clk_core register clock pin may lie past the
+# registers' mean on global routes, at the slow corner. The estimates spread
+# the gated branches about twice as far as extraction does (0.76 against
+# 0.36 ns on the release layout), so in practice every swap that helps is
+# made.
+set late_clock_spread 0.30
+set late_clock_rounds 40
+
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set rcx_rules $platform_dir/rcx_patterns.rules
@@ -263,15 +271,9 @@ set eco_clock_slew 0.18
 # 0.476 ns at the typical corner
 set eco_sram_clock_slew 0.45
 set eco_tap_tolerance 0.05
-set eco_tap_reach 80.0
+set eco_tap_reach 200.0
 # The kit's Liberty fanout limit, which a tap must leave room for
 set eco_tap_fanout 8
-# Latest clk_core register clock pin after the round, at the slow corner. The
-# target is 2.7 ns, and the rest is left for the final extraction.
-set eco_clock_latest 2.64
-set eco_clock_rounds 40
-set eco_gate_reach 150.0
-set core_clock_mux u_core_clock_mux.u_cell
 
 # Views stage
 # Corners of the hand-off views, as the ends of the cell and SRAM Liberty names.
