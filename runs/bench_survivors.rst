@@ -8,23 +8,23 @@ added three phases to existing runs of the bench, and each kills one survivor
 in a mutant run made by hand. The other six have no killing case, for the
 reasons given below. The RTL and the draw are unchanged.
 
-==== ========= ============================================================ ==================================
-#    Draw      Change                                                       Outcome
-==== ========= ============================================================ ==================================
-13   all       mac_merge_rx (port B): the oversize branch no longer         killed, test=errors,
+====== ======= ============================================================ ====================================
+Mutant Draw    Change                                                       Outcome
+====== ======= ============================================================ ====================================
+13     all     mac_merge_rx (port B): the oversize branch no longer         killed, test=errors,
                clears accept                                                oversize_reassembled
-20   all       rgmii_rx (port B): the packet start at a carrier end is      killed, test=errors,
+20     all     rgmii_rx (port B): the packet start at a carrier end is      killed, test=errors,
                taken as if data were still valid                            bare_sfd_after_frame
-21   all       port_counters (port B, TX_ABORTED): the count's own turn     killed, test=resets,
+21     all     port_counters (port B, TX_ABORTED): the count's own turn     killed, test=resets,
                stuck at 1                                                   line_reset_two_aborts
-8    all       tx_queues (port A, class 1, entry 2): the entry is never     no input shows it
+8      all     tx_queues (port A, class 1, entry 2): the entry is never     no input shows it
                reset
-27   all       stream table wrapper: a write also reads                     no input shows it
-107  control   stream_filter: the slots' meter_enable is never reset        no input shows it
-93   control   mac_rx (port B): packet_error stays low on a flush or cut    no input shows it
-103  control   rx_writer (port A): the walker takes a job while it walks    no input found
-106  control   mac_merge_tx (port B): the verify attempt count never rises  needs 3 ms, outside the bench runs
-==== ========= ============================================================ ==================================
+27     all     stream table wrapper: a write also reads                     no input shows it
+107    control stream_filter: the slots' meter_enable is never reset        no input shows it
+93     control mac_rx (port B): packet_error stays low on a flush or cut    no input shows it
+103    control rx_writer (port A): the walker takes a job while it walks    no input found
+106    control mac_merge_tx (port B): the verify attempt count never rises  needs 3 ms, outside the bench runs
+====== ======= ============================================================ ====================================
 
 The new phases
 --------------
@@ -79,8 +79,7 @@ simulator's default. Sign-off's mutant runs start from all ones
 (``+verilator+seed+1 +verilator+rand+reset+1``) on a netlist without the RTL's
 assertions. From that start the RTL's own assertions fire at time 0 (seen in
 rx_writer), so we repeated every run below from it with ``+verilator+noassert``
-added. Each mutant failed with the same first BENCH FAIL line. The verdicts
-were not confirmed by sign-off's mutants check, which was not run.
+added. Each mutant failed with the same first BENCH FAIL line.
 
 Mutant 13, rtl/mac_merge_rx.sv line 367::
 
@@ -119,6 +118,36 @@ test=resets fails at all three reset points::
 
 On the branch's clean RTL all 12 runs end in BENCH PASS, from zero initial
 values (``make sim``) and from the all-ones start with ``+verilator+noassert``.
+
+Sign-off's mutated netlist
+--------------------------
+
+Sign-off 07 left its mutated netlist (the RTL as its front end reads it, every
+drawn mutant behind a run-time switch) and the command that built its bench.
+We rebuilt that bench with the branch's testbench, the same command into our
+own build folder, except that its largest C++ file was compiled unoptimized, as
+``make sim`` does. Each mutant was then switched on as sign-off's check does,
+``+verilator+seed+1 +verilator+rand+reset+1 +test=<run> +period_ns=8.51
++signoff_mutant=<number>``, from the project's root.
+
+========================== ======== =====================================================================
+Mutant                     Runs     Result
+========================== ======== =====================================================================
+none                       all 12   pass
+13                         errors   BENCH FAIL counter at 868696.5 ns: port 1 RX_ASSEMBLY_OK after an
+                                    oversize and a good reassembled frame rose by 2, expected 1
+20                         errors   BENCH FAIL counter at 721609.7 ns: port 1 RX_RUNTS after a bare SFD
+                                    behind a frame rose by 0, expected 1
+21                         resets   BENCH FAIL counter at 640203.0 ns: port 1 TX_ABORTED for an express
+                                    and a preempted frame cut 36 bytes before the express end rose by 1,
+                                    expected 2
+8, 27, 93, 103, 106, 107   all 12   pass in every run (survives)
+========================== ======== =====================================================================
+
+The draw's own mutants 13, 20 and 21 are therefore caught by the new phases,
+and the six others survive the branch's bench as they survived sign-off 07's.
+This is not a run of sign-off's mutants check, which was not run, so the
+draw's score on the branch is not confirmed.
 
 Survivors without a case
 ------------------------
@@ -219,17 +248,23 @@ total        75.59        78.48       +2.89
 
 The errors run gained 164 us, most of it the 1,519-byte frame (about 125 us on
 the line), which no shorter frame can replace. The resets run gained 81 us for
-its three reset points. Sign-off's bench and mutant runs simulate a netlist and
-take longer than these, so the same share (23% on errors, 13% on resets) is
-the better guide there. All runs together stay well over the 40 s that
-sign-off's bench check asks for, as they were before.
+its three reset points.
+
+On the mutated netlist with no mutant on, sign-off 07's own bench (two samples)
+and ours (one sample, at the same time on a third core) took 142.7 s and
+154.3 s for all 12 runs. Of the 11.6 s, resets gave 2.9 s (18.2 s to 21.1 s)
+and errors 4.4 s (19.3 s to 23.6 s). The runs whose simulated time did not
+change read 0.2 to 1.1 s slower, which we put down to our unoptimized build of
+the largest file. ``signoff run --only bench`` on the branch passed all 20
+items, with the note that the runs took 115 s in all. All runs together stay
+well over the 40 s that sign-off's bench check asks for, as they were before.
 
 What was not run
 ----------------
 
-Sign-off's bench, gatesim, coverage and mutants checks were not run on this
-branch, so the netlist runs of the new phases and the draw's new score are
-not known. With 13, 20 and 21 killed, the draw would catch 28 of 30 in all
-and still 16 of 20 in control. The testbench now differs from the copy that
+Sign-off's gatesim, coverage and mutants checks were not run on this branch,
+so the runs of the new phases on the synthesized and final netlists and the
+draw's score are not known. With 13, 20 and 21 caught, the draw would catch 28
+of 30 in all and still 16 of 20 in control. The testbench now differs from the copy that
 sign-off's lock check compares with, so that check passes only once the copy
 is renewed.
