@@ -216,6 +216,28 @@ resets, and clock-gated registers with a non-zero reset value then never take
 it. A chip-level testbench in a two-state simulator must start the reset ports
 high and pull them low with the clocks running, as our testbench does.
 
+Each domain's reset leaves its synchronizer through the bypass mux, which sits
+at the centre of the domain's reset pins. From there two delay cells and a
+buffer tree of fanout 8 reach the pins. The delay cells hold the release back
+by about 1.2 ns at the slow corner, which gives removal the same margin that
+recovery has. The figures below are from layout run 22 (func, from the mux
+output), and the port adds its own buffers and wire ahead of the mux.
+
+==========  =====  ======  ======================  ======================  ==============
+Domain      Pins   Levels  Insertion, slow (ns)    Insertion, fast (ns)    Recovery and
+                                                                           removal, slow
+==========  =====  ======  ======================  ======================  ==============
+core        25062  7       2.253 to 3.144          0.926 to 1.298          +3.91, +2.58
+bus         94     5       1.643 to 1.973          0.687 to 0.813          +12.92, +2.89
+tx          134    5       1.866 to 2.375          0.761 to 0.958          +16.67, +2.41
+rxa         243    5       1.607 to 1.901          0.679 to 0.799          +17.26, +2.17
+rxb         243    5       1.624 to 1.937          0.684 to 0.808          +17.15, +2.23
+==========  =====  ======  ======================  ======================  ==============
+
+In test mode the port drives the tree through the mux, and the longest path
+from a reset port to a reset pin keeps at least 4.29 ns of the 8.51 ns bound
+at the slow corner (the core tree).
+
 Scan and test pins
 ------------------
 
