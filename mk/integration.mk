@@ -8,7 +8,7 @@ FINAL_STAGE ?= 6_eco
 VIEWS_DIR ?= $(BUILD)/views
 
 INTEGRATION_DEF ?= $(PNR_DIR)/$(FINAL_STAGE).def
-INTEGRATION_RECORD ?= runs/power_1_1.rst
+INTEGRATION_RECORD ?= runs/reset_trees_run22.rst
 INTEGRATION_COPIES = doc/generated/pins.rst doc/generated/clocks.rst
 
 .PHONY: integration-tables check-integration-tables

@@ -73,6 +73,24 @@ removal was 1.1 to 1.5 ns in four domains, while the core's recovery had 4.9 ns.
 Two delay cells, about 1.2 ns at the slow corner, put every domain above 2 ns
 on both checks.
 
+Clock targets
+-------------
+
+On run 22, ``make check-targets`` gives a clk_core insertion delay of 2.651 ns
+(func) and 2.693 ns (shift, from scan_clk) at the slow corner, 1.035 and
+1.054 ns at the fast corner, and a skew of 0.580 ns slow and 0.210 ns fast
+with the SRAM clock pins, which lead the register mean by 0.107 to 0.223 ns.
+The SRAM reads keep at least +0.899 ns of setup at the slow corner and the
+SRAM inputs at least +0.174 ns of hold at the fast corner
+(``scripts/reports/sram_slacks.tcl``). The clock gate enables keep at least
++0.716 ns of setup (slow, func) and +0.207 ns of hold (fast) over all 1,256
+gates (``make report-gate-enables``).
+
+clk_bus against clk_core, timed by our flat session on run 22 (scripts/reports/bus_phase.tcl, both corners,
+the constraints' 0.1 ns offset allowed both ways): the worst setup is core to bus at +0.959 ns (slow corner) and the
+worst hold is core to bus at +0.281 ns (fast corner). The integration notes' clock table takes these figures from
+this record.
+
 Trials
 ------
 

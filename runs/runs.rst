@@ -33,6 +33,7 @@ failed and what went unchecked.
 19  570983d             eco          0.000       0.000     0.000   0          0    --        --     fail (2 checks)          9dd6698
 20  570983d             eco          0.000       0.000     0.000   0          0    2.64      57.1   whole run, sign-off 04   6896957
 21  53504b0             eco          0.000       0.000     0.000   0          0    2.62      56.9   whole run, sign-off 07   e21d037
+22  53504b0             eco          0.000       0.000     0.000   0          0    2.60      56.6   whole runs 08 and 09     fc24ffd
 ==  ==================  ===========  ==========  ========  ======  =========  ===  ========  =====  =======================  =========
 
 "fp" marks a cell area taken at the floorplan, after the scan swap. Run 01's
@@ -104,3 +105,8 @@ Layout run 21 is release 1.1, the power recovery: the netlist of the RTL with it
 through the flow of commit e21d037, with the core of release 1.0. Its trials and the power by group and unit are
 in power_1_1.rst, the analysis of release 1.0 in power_1_0.rst and the clock tree variants in
 clock_tree_power.rst. Sign-off 07 is its whole run with --release in the working tree at commit 02e33df.
+
+Layout run 22 is release 1.1 with planned reset trees: the same netlist through the flow of commit fc24ffd, whose
+place stage builds each reset domain's tree and whose clock tree, route and ECO stages were mended for the clock
+targets on the new placement. Its trials are in reset_trees_run22.rst, and the bench cases for the survivors of
+sign-off 07's mutant draw in bench_survivors.rst.
