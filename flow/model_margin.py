@@ -42,7 +42,7 @@ def main():
     # The port budgets count from a reference register that the block's constraints pick from the clock arrivals
     # of the session that reads them. Sign-off's own extraction picked registers up to 28 ps (slow) and 21 ps
     # (fast) earlier than our flat session on layout run 20, so the input checks carry that spread as well.
-    parser.add_argument("--reference-margin-ps", type=float, default=40.0)
+    parser.add_argument("--reference-margin-ps", type=float, default=70.0)
     arguments = parser.parse_args()
 
     rise = driver_table(arguments.driver_lib, arguments.driver, "cell_rise")

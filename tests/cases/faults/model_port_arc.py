@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""deliberate test bug: the timing model's setup check of m_axis_rx_tready is 50 ps looser than the layout's, more than the 42 ps of margin that the views add to it."""
+"""deliberate test bug: the timing model's setup check of m_axis_rx_tready is 80 ps looser than the layout's, more than the 72 ps of margin that the views add to it."""
 
 import re
 import sys
@@ -24,7 +24,7 @@ for index in range(start, len(lines)):
         in_constraint = True
     if in_constraint and timing_type == "setup_rising" and (stripped.startswith("values(") or in_values):
         in_values = not stripped.endswith(");")
-        lines[index] = re.sub(r"(-?\d+\.\d+)", lambda number: f"{float(number.group(1)) - 0.050:.5f}", line)
+        lines[index] = re.sub(r"(-?\d+\.\d+)", lambda number: f"{float(number.group(1)) - 0.080:.5f}", line)
         edited += 1
         if not in_values:
             in_constraint = False
@@ -36,4 +36,4 @@ if not edited:
     sys.exit("no setup check of m_axis_rx_tready found")
 with open(path, "w") as handle:
     handle.write("\n".join(lines))
-print(f"{path}: {edited} value lines of the m_axis_rx_tready setup check moved by -50 ps")
+print(f"{path}: {edited} value lines of the m_axis_rx_tready setup check moved by -80 ps")
