@@ -129,3 +129,39 @@ Not covered
   from our timer.
 * The candidate sets differ slightly. Sign-off's timing counts 25,101 clk_core and 100 clk_bus registers, and ours
   counts 25,116 and 99.
+
+Layout run 22
+-------------
+
+The same target on layout run 22, against the constraints of sign-off 08 (a whole run that the machine's memory
+limit stopped in its faults check, after its timing checks had passed, so its timing folders are complete), with
+the views' margin at 40 ps:
+
+======  ========  =========  ============  ============
+Corner  Clock     Libraries  Setup (late)  Hold (early)
+======  ========  =========  ============  ============
+slow    clk_core  kit        +63.4 ps      +55.2 ps
+slow    clk_core  platform   +62.0 ps      +56.1 ps
+typ     clk_core  kit        -65.4 ps      -54.7 ps
+typ     clk_core  platform   -63.9 ps      -57.8 ps
+fast    clk_core  kit        +9.9 ps       +5.5 ps
+fast    clk_core  platform   +8.4 ps       +7.6 ps
+======  ========  =========  ============  ============
+
+clk_bus stays within 3 ps at every corner. In sign-off's own timing at the slow corner, its pick is the register
+nearest the mean (2.2000 ns), and ours lies 58.7 ps below it (rank 17,090 of 25,101). The reason is the order of
+our session: it picks the register before the parasitics are read, and the gated branches of release 1.1 spread
+the registers' arrivals far enough that the register nearest the mean without wires is well off it with them.
+The 701 registers within 2 ps of the mean in sign-off's timing would all have given +59.7 to +63.8 ps.
+
+The margin of ``flow/model_margin.py`` is now 70 ps, and with it the target passes on run 22 (the largest
+difference, 65.4 ps at typical setup, is in the safe direction there, and the largest harmful one is 63.4 ps).
+That makes the model 70 ps pessimistic at every host stream and AXI4-Lite input check, which the chip pays in
+hold buffers at those inputs. Picking the reference register after the parasitics are read, as sign-off does,
+would remove most of the difference and let the margin come down again; that change touches the views' session
+and our model check and was not made for release 1.1.
+
+Sign-off 10, the whole ``--record`` run on commit b226215 with the 70 ps views, gave the same table against its
+own constraints (``make report-reference-spread`` in ``make signoff``'s own checks): clk_core +63.4 ps late and
++56.1 ps early at slow, -65.4 and -57.8 ps at typical, +9.9 and +7.6 ps at fast, clk_bus within 2.9 ps, and the
+report passed at the 70 ps margin.
