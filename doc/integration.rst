@@ -4,7 +4,7 @@ tsn_controller integration notes
 ``tsn_controller`` is delivered as one flat hard block with GDS, LEF, a
 Liberty model that carries the RGMII port timing, the netlist, SPEF and an SDC
 for each mode. The views are those of the released layout, the ECO round
-(stage 6_eco) of layout run 21, release 1.1. Its outline, pins and supply
+(stage 6_eco) of layout run 22, release 1.1. Its outline, pins and supply
 straps are those of release 1.0 (layout run 20), so a chip floorplanned for
 release 1.0 takes release 1.1 unchanged. This
 note lists what the chip must provide around the block. Port meanings are in
@@ -44,7 +44,7 @@ rxc_b     PHY B, 25 MHz ±100 ppm         asynchronous to every other clock
 scan_clk  tester, 25 MHz                 shift and capture only
 ========= ============================== ===============================================================
 
-The insertion delays inside the block, measured on layout run 21 at both
+The insertion delays inside the block, measured on layout run 22 at both
 corners, are the following. The port constraints of the host streams and the
 AXI4-Lite port place the chip's registers at the mean arrival of the block's
 registers on the same clock, so the chip's tree should reach its sinks near
@@ -58,14 +58,14 @@ between their edges at the ports therefore moves the bus to core and core to
 bus paths directly. The chip must deliver every clk_bus rising edge within
 0.1 ns of the matching clk_core rising edge at the block's ports. The block
 was timed with exactly that offset in both directions, and the margins quoted
-above (hold +0.308 ns at the fast corner, setup +1.140 ns at the slow corner,
-our flat timing of layout run 21) are what
+above (hold +0.281 ns at the fast corner, setup +0.959 ns at the slow corner,
+our flat timing of layout run 22) are what
 remains after it. The divider should sit close to the north edge, with both
 nets balanced to the ports.
 
 TXC of both ports is forwarded from clk_tx inside the block. Its duty cycle at
-the port is 49.5 to 51.0% at the slow corner and 49.8 to 50.4% at the fast
-corner (layout run 21, our target check).
+the port is 49.4 to 51.0% at the slow corner and 49.7 to 50.4% at the fast
+corner (layout run 22, our target check).
 
 RGMII timing
 ------------
@@ -82,11 +82,11 @@ the block, at its pins  ±300 ps      the block's own timing, in every view
 pad ring and package    200 ps       the chip, which must keep every lane within this share
 ======================= ============ ==========================================================
 
-On layout run 21 every transmit lane changes between -208 and +122 ps of its
+On layout run 22 every transmit lane changes between -211 and +125 ps of its
 TXC edge at the slow corner, inside a window of -250 to +150 ps that is ±300
 ps less the clock uncertainty of the constraints. The receive capture flops
-keep at least +227 ps of setup and +519 ps of hold at both corners. Both
-results come from our lane check on layout run 21. The per-lane tables are the
+keep at least +490 ps of setup and +488 ps of hold at both corners. Both
+results come from our lane check on layout run 22. The per-lane tables are the
 committed view views/rgmii_lanes.rst.
 
 Timing model and chip-side constraints
@@ -108,30 +108,32 @@ clock pin of each clock, the one nearest the mean arrival (the reference
 register). The chip-side constraints place the chip's registers at that
 register's arrival, launching at its late arrival and capturing at its early
 one for setup, and the other way round for hold. The RGMII lanes keep the
-block's own window against TXC and RXC. On layout run 21 the reference
+block's own window against TXC and RXC. On layout run 22 the reference
 registers arrive as follows (``make check-model-ports``, which reads them from
 the flat timing).
 
 ======== ====== =================================================== ===== =====
 Clock    Corner Reference register                                  Early Late
 ======== ====== =================================================== ===== =====
-clk_core slow   u_port_a.u_counters.g_value[13].stored[11]          2.014 2.293
-clk_core fast   u_host_egress.queue[12][3]                          0.804 0.926
-clk_bus  slow   u_axil_slave.s_axil_rdata[0]                        2.131 2.397
-clk_bus  fast   u_axil_slave.request_address[10]                    0.873 0.990
+clk_core slow   u_port_a.u_mac_merge_tx.words[1][0][11]             1.959 2.230
+clk_core fast   u_port_b.u_gate_control.remaining[11]               0.795 0.914
+clk_bus  slow   u_axil_slave.s_axil_rdata[0]                        2.043 2.300
+clk_bus  fast   u_axil_slave.s_axil_rdata[0]                        0.837 0.949
 ======== ====== =================================================== ===== =====
 
 Release 1.0's notes placed the chip's registers at the mean of all registers
 instead, and the model then read the host stream inputs 15 to 17 ps better than
-flat at setup. Sign-off's own extraction can pick another reference register
-(up to 28 ps earlier at hold on layout run 20), so the views raise every host
-stream and AXI4-Lite input check by 30 ps as well.
+flat at setup. Sign-off picks the reference register with its parasitics read
+and ours is picked before them, so sign-off's can lie elsewhere in the spread
+of arrivals: 63.4 ps later at setup at the slow corner on layout run 22
+(``make report-reference-spread``). The views therefore raise every host
+stream and AXI4-Lite input check by 70 ps as well.
 
 A Liberty model has no clock path shared between two arcs, so the timer gives
 no credit for the clock path that a lane flop shares with the TXC flop inside
 the block. Timed by the model, every transmit lane's skew to TXC is therefore
 larger than in the block's lane tables by exactly the credit that those tables
-list (171 ps at the slow corner, 74 ps at the fast corner), and its slack is
+list (166 to 170 ps at the slow corner, 73 to 74 ps at the fast corner), and its slack is
 smaller by the same amount. The chip should take the lane figures from
 ``views/rgmii_lanes.rst``, or add that credit back.
 
@@ -139,7 +141,7 @@ smaller by the same amount. The chip should take the lane figures from
 constraints and compares every transmit lane's early and late skew and setup
 and hold slack (with the listed credit taken off) and every receive lane's
 setup and hold slack with the flat per-lane tables, within 5 ps or 1%. On
-layout run 21 all 240 figures agree, within 5 ps or 1%. A model with one lane's arcs
+layout run 22 all 240 figures agree, within 5 ps or 1%. A model with one lane's arcs
 moved by 20 ps fails it, as sign-off's faults check shows on every run.
 ``make check-model-ports`` compares the worst setup and hold slack of every
 host stream and AXI4-Lite port (irq included) by the model with flat timing,
@@ -154,29 +156,29 @@ a long port net. s_axis_tx_tuser[0] (0.20 pF) then read 41 ps better than flat
 at hold. Each hold check is therefore raised by the delay that the specified
 port driver (sg13g2_buf_4) adds for the pin's capacitance, so in all the hold
 checks rise by 6 to 242 ps at the slow corner, and every input check by
-another 30 ps for the reference register (above).
+another 70 ps for the reference register (above).
 
-On layout run 21 all 856 port slacks pass. The model reads worse than flat as
+On layout run 22 all 856 port slacks pass. The model reads worse than flat as
 follows, in ps.
 
 ========= ====== ======= =======
 Group     Check  Slow    Fast
 ========= ====== ======= =======
-host_in   setup  31-34   32-33
-host_in   hold   37-67   34-44
-axil_in   setup  31-37   32-36
-axil_in   hold   37-85   34-51
-host_out  setup  92-123  40-69
-host_out  hold   89-115  39-77
-axil_out  setup  226-270 97-109
-axil_out  hold   221-266 96-107
+host_in   setup  72-73   72-73
+host_in   hold   75-89   73-78
+axil_in   setup  71-76   72-75
+axil_in   hold   77-106  74-84
+host_out  setup  86-91   37-38
+host_out  hold   85-89   37-38
+axil_out  setup  219-262 95-114
+axil_out  hold   215-257 93-113
 ========= ====== ======= =======
 
 At the outputs the flat timing gives credit for the clock path that the
 launching register shares with the reference register, which a Liberty model
 cannot carry. The 20 checks of the unused AXI4-Lite address and protection
 bits have no path in either view. A model whose m_axis_rx_tready setup check
-is 5 ps looser fails the check (fault ``model_port_arc``).
+is 80 ps looser fails the check (fault ``model_port_arc``).
 
 Resets
 ------
@@ -258,7 +260,7 @@ rst_rxb_n        in    held high in shift and capture
 
 In shift mode a clock mux at the root of each functional domain selects
 scan_clk, so all eight chains shift at 25 MHz on one clock. The chains of
-layout run 21 hold 3,225 to 3,230 flops each (the layout's scan chain list).
+layout run 22 hold 3,225 to 3,230 flops each (the layout's scan chain list).
 Capture for stuck-at patterns uses scan_clk with test_mode 1 and scan_en 0.
 
 Every reset port is held high from before the first shift cycle until the last
@@ -285,10 +287,10 @@ test of its own.
 
 The block is signed off in functional and shift modes. Capture is timed by our
 own capture check (``make check-capture``, scan_clk at 40 ns, both corners),
-outside sign-off. On layout run 21 it gives a worst setup slack of +0.150 ns
-(slow) and a worst hold slack of +0.092 ns (fast). That setup figure is the
-8.51 ns bound on the rst_core_n tree, whose buffer chain across the die now
-takes 8.36 ns from the port (4.94 ns for rst_rxb_n on release 1.0's layout).
+outside sign-off. On layout run 22 it gives a worst setup slack of +4.068 ns
+(slow, from rst_core_n into logic that reads the core reset) and a worst hold
+slack of +0.061 ns (fast, a transmit lane). Every reset tree keeps at least
++4.29 ns of its 8.51 ns bound (Resets, above).
 Held high through capture, as above, the resets make no path in a pattern. The chip's test timing should still
 confirm hold in capture at the chip's own clock skews.
 
@@ -329,9 +331,9 @@ TopMetal1 strap of the block that it crosses. The analysis feeds the block at
 those crossings, 440 points per net at y about 111 um and every 200 um above
 it (the supply points are written from the routed DEF by the project's supply
 point script). The supply is the kit's nominal 1.2 V core supply. With those
-feed points the release 1.1 sign-off found a static IR drop of 0.077% (0.93 mV) on the
-functional workload (53.0 mW at the typical corner), and the shift workload gave 0.045% (0.55 mV)
-(52.5 mW) on layout run 21, both against a limit of 3% per rail. A coarser or partly connected
+feed points the release 1.1 sign-off found a static IR drop of 0.077% (0.92 mV) on the
+functional workload (51.43 mW at the typical corner), and the shift workload gave 0.044% (0.52 mV)
+(52.2 mW) on layout run 22, both against a limit of 3% per rail. A coarser or partly connected
 chip grid needs a new IR analysis of the block.
 
 The 3% limit covers the drop from those TopMetal2 connection points to every
@@ -341,10 +343,8 @@ points adds to it and must be held within the chip's own share of its budget.
 What was not checked or not signed off
 --------------------------------------
 
-Sign-off 07 on layout run 21 passed every check but two that judge the verification
-(mutants and faults, see the release notes), so release 1.1 is not yet signed off. The
-faults were rewritten for the release 1.1 RTL and pass; the mutant draw needs testbench cases that this
-release could not add. The following were not run, not judged by
+A whole sign-off run of layout run 22 (sign-off 10) passed every check; the
+release run is in the release notes. The following were not run, not judged by
 sign-off, or are known to be open.
 
 ========================================= ==============================================================================
@@ -382,15 +382,16 @@ Workload transmit lengths                 The workload run transmits minimum fra
 Meter reference vectors                   The meter model's vectors are not used. The metering check compares against
                                           a band of green and yellow counts instead.
 Timing model reference registers          The model is checked against our flat timing, which picks the reference
-                                          registers before the parasitics are read. Sign-off picks others. On layout
-                                          run 21 with sign-off 07's parasitics (``make report-reference-spread``), its
-                                          clk_core register arrives 31 to 35 ps later than ours at setup at the slow
-                                          corner, which is more than the 30 ps input margin. The other corners and
-                                          clk_bus stay inside it.
-Reset tree recovery                       The reset trees are long buffer chains across the die. The core reset's
-                                          recovery keeps little margin at the slow corner (see the release notes),
-                                          and the ECO round leaves their nets to resizing so that repair does not
-                                          lengthen them.
+                                          registers before the parasitics are read. Sign-off picks others: on layout
+                                          run 22 its clk_core register arrives 63.4 ps later than ours at setup at
+                                          the slow corner (``make report-reference-spread``). The 70 ps input
+                                          margin covers that, at the cost of 70 ps of pessimism at every host
+                                          stream and AXI4-Lite input check. Picking the register with the
+                                          parasitics read would remove most of it and was not done.
+Reset crosstalk                           The router's repair, on global-route estimates, reported 8 to 11 reset
+                                          tree nets that switching neighbours could flip. On extracted wires in the
+                                          ECO round it reported none. No check of sign-off covers glitches on reset
+                                          nets.
 Insertion delays of the asynchronous      Our timing report lists only the RGMII flops of clk_tx, rxc_a and rxc_b, so
 domains                                   the table above gives no figure for their other registers.
 ========================================= ==============================================================================

@@ -1,13 +1,15 @@
 tsn_controller release 1.1
 ==========================
 
-Release 1.1 is the design of commit 02e33df (RTL, flow, constraints and views),
-which sign-off 07 passed with the release bars; the commits after it add only
-records, documents and the model check's pessimism list, and the README names
-the release commit. It is release 1.0 with its power recovered:
-the same function, outline, pins, supply straps and timing targets, and the
-workload power at the typical corner down from 97.5 mW to 53.0 mW. Release
-1.0 (commit 3f7127b, below) stays buildable and named.
+Release 1.1 is the design of commit 4ea199b (RTL, flow, constraints, testbench
+and views). A whole sign-off run with ``--record`` on its layout (sign-off 10)
+gave SIGNOFF PASS, and the run with the release bars from a clean clone
+(sign-off 11) is recorded in runs/signoff_11_release.rst. The commits after it
+add only records and documents, and the README names the release commit. It is release 1.0 with its power
+recovered and its reset distribution planned: the same function, outline,
+pins, supply straps and timing targets, and the workload power at the typical
+corner down from 97.5 mW to 51.43 mW. Release 1.0 (commit 3f7127b, below)
+stays buildable and named.
 
 What changed
 ------------
@@ -22,7 +24,7 @@ of that analysis is runs/power_1_0.rst. Three changes recover the power.
   exactly that load condition, unit by unit, with the existing clock_gate cell
   and its test convention (test_enable is scan_en, so every gate is open in
   shift; in capture the gates follow their enables). 5,619 register bits moved
-  behind 245 new gates, unit by unit. Registers keep their names, and the whole netlist is
+  behind 245 new gates. Registers keep their names, and the whole netlist is
   proved equal to release 1.0's register by register, with clock gates taken
   as enables (``make equiv-release``).
 * One gate above each table of gated entries (the 539 register lanes of the
@@ -36,6 +38,70 @@ of that analysis is runs/power_1_0.rst. Three changes recover the power.
   the gated branches. The core keeps release 1.0's size instead of being sized
   from the smaller netlist, so the outline and every pin stay where they were.
 
+The layout also changed in ways that do not touch the netlist:
+
+* Each reset domain has a planned tree, built by the place stage
+  (``flow/reset_trees.tcl``): the bypass mux at the centre of the domain's
+  reset pins, two delay cells, and buffers of fanout 8 placed by recursive
+  bisection and sized for their load. Repair and the ECO round may resize but
+  never restructure them. On release 1.1's first layout repair had built
+  chains up to 44 buffers deep, and the core reset kept +0.168 ns of recovery
+  and +0.150 ns on the capture bound at the slow corner.
+* clk_core feeds its clock mux straight from the pin, as scan_clk does, the
+  route stage strengthens the buffers of the latest gated branches on global
+  routes, SRAM clock taps keep room under the fanout limit and stay within
+  1.6 mm of their macro, and every input that meets only buffers keeps them.
+  runs/reset_trees_run22.rst has the trials behind each.
+* The timing model's input margin for the budgets' reference register is
+  70 ps (was 30), after sign-off's pick was measured against ours on the
+  layout (runs/model_reference_run21.rst).
+
+Reset trees
+-----------
+
+Slow corner, func, from the bypass mux output (``make check-reset-trees``).
+The target for each is at least +2.0 ns of recovery, removal and capture
+bound.
+
+==========  ======  ==================  ========  =======  =======
+Domain      Levels  Insertion (ns)      Recovery  Removal  Capture
+==========  ======  ==================  ========  =======  =======
+core        7       2.253 to 3.144      +3.912    +2.575   +4.291
+bus         5       1.643 to 1.973      +12.917   +2.885   +5.555
+tx          5       1.866 to 2.375      +16.672   +2.406   +5.018
+rxa         5       1.607 to 1.901      +17.257   +2.168   +5.826
+rxb         5       1.624 to 1.937      +17.151   +2.234   +5.768
+==========  ======  ==================  ========  =======  =======
+
+On release 1.1's first layout (run 21) the core tree had 44 levels and 0.43 to
+7.19 ns of insertion, and no domain had 2 ns of removal.
+
+Testbench
+---------
+
+The bench gained three phases, appended to existing runs, each written from
+the interface document: a bare SFD straight after a good frame on each port
+(test=errors), a reassembled preemptable frame one byte over the receive limit
+whose last byte comes in an accepted final fragment (test=errors), and a line
+reset that cuts an express frame and the preemptable frame it interrupted, at
+three points (test=resets). No earlier run, check, assertion, tolerance or
+case was changed. They catch mutants 13, 20 and 21 of the draw that sign-off
+makes from release 1.1's RTL. Six survivors keep a written argument instead of
+a case (runs/bench_survivors.rst): 8, 27, 93, 103 and 107 change no output
+that any input reaches, and 106 needs the 3.3 ms verify failure run (``make
+verify-failure``), outside sign-off's runs. The mutants check caught
+28 of 30 (93.3%) in all and 16 of 20 (80%) in control.
+
+Against release 1.0 (``git diff --stat 3f7127b -- tb tests design.json``),
+tb/ gained 111 lines in tsn_tb.sv and nothing else changed there, design.json
+is unchanged, and tests/ gained the cases of the new own checks (the release
+1.0 outline, the power table, the reset tree reports) and the faults of
+release 1.1 (seven RTL fault patches rewritten against the gated RTL, the
+model port fault at 80 ps, and the power table, scan description and outline
+faults). The bench's twelve runs take 78.5 s of wall time in the simulator
+as ``make sim`` builds it (75.6 s before the new phases) and 93 s in
+sign-off's bench check, against sign-off's guidance of 40 s for all runs.
+
 Power by group
 --------------
 
@@ -45,28 +111,26 @@ Sign-off's power check on the workload run at the typical corner, summed by
 =========================  ================  ================
 Group                      1.0 mW (cells)    1.1 mW (cells)
 =========================  ================  ================
-Registers, every cycle     54.40 (11,690)    27.71 (6,071)
-Clock buffers              34.38 (4,662)     16.72 (8,416)
+Registers, every cycle     54.40 (11,690)    27.72 (6,071)
+Clock buffers              34.38 (4,662)     15.17 (8,427)
 Registers behind a gate     3.20 (14,145)     3.97 (19,764)
-Other logic and buffers     3.12              3.07
+Other logic and buffers     3.12              3.03
 Clock gates                 1.94 (1,002)      1.09 (1,256)
 SRAMs                       0.45              0.45
-Total                      97.49             53.01
+Total                      97.49             51.43
 =========================  ================  ================
 
 By unit, registers and clock gates (both ports summed), the largest savings are
 mac_merge_tx 6.69 to 2.54 mW, stream_filter 7.51 to 4.19, rx_writer 4.95 to
 2.04, register_file 4.40 to 1.03, host_egress 2.54 to 0.32 and time_servo 2.47
-to 0.27 (runs/power_1_1.rst has every unit). What still runs on every cycle is
-27.7 mW: registers that load on every cycle (meter, time and credit pipelines)
-and enable words whose load condition is a late path, comes from clk_bus or is
-true in most cycles.
+to 0.27 (runs/power_1_1.rst has every unit, on layout run 21). What still runs
+on every cycle is 27.7 mW: registers that load on every cycle (meter, time and
+credit pipelines) and enable words whose load condition is a late path, comes
+from clk_bus or is true in most cycles. The reset trees do not switch in the
+workload.
 
-Shift power is 52.5 mW (54.5 mW at release 1.0) with a static IR drop of
-0.045% (0.55 mV). Every clock gate is open in shift, so gating saves nothing
-there: the registers cost the same as at release 1.0 (33.2 mW), the smaller
-leaf buffers save 2.3 mW (15.2 against 17.5 mW) and the new gates add 0.2 mW.
-The drop moved because the worst point moved with the placement.
+Shift power is 52.2 mW (54.5 mW at release 1.0) with a static IR drop of
+0.044% (0.52 mV). Every clock gate is open in shift, so gating saves nothing there.
 
 Figures
 -------
@@ -74,56 +138,73 @@ Figures
 ==========================================  ==============  ==============  ==============
 Worst slack, ns                             slow            typical         fast
 ==========================================  ==============  ==============  ==============
-setup, functional                           +0.066          +0.092          +0.113
-hold, functional                            +0.080          +0.143          +0.113
-recovery, functional                        +0.401          +3.489          +5.215
-setup, shift                                +4.534          +6.041          +6.874
-hold, shift                                 +0.336          +0.195          +0.113
+setup, functional                           +0.064          +0.091          +0.112
+hold, functional                            +0.077          +0.144          +0.109
+recovery, functional                        +3.960          +5.553          +6.446
+removal, functional                         +2.189          +1.339          +0.880
+setup, shift                                +4.092          +5.704          +6.578
+hold, shift                                 +0.343          +0.198          +0.109
+setup, capture (our capture check)          +4.068
+hold, capture (our capture check)                                           +0.061
 ==========================================  ==============  ==============  ==============
 
 ==================================================  ====================================================
-Target                                              Result (layout run 21)
+Target                                              Result (layout run 22)
 ==================================================  ====================================================
-clk_core 117.5 MHz, func and shift                  met at every corner (table above, sign-off 07)
-RGMII transmit lanes within ±300 ps of TXC          -208 to +122 ps slow, -83 to +55 ps fast
-RGMII receive setup and hold                        at least +227 ps setup and +519 ps hold
-TXC duty cycle 45 to 55%                            49.5 to 51.0% slow, 49.8 to 50.4% fast
-Port flop skew ≤ 150 ps                             func 117 ps slow, 51 ps fast; shift 128 ps slow,
-                                                    60 ps fast
-clk_core skew ≤ 0.6 ns                              0.414 ns slow, 0.181 ns fast
-clk_core insertion delay ≤ 2.7 ns                   func 2.512 ns slow, 1.007 ns fast; shift 2.435 ns
-                                                    slow, 0.973 ns fast
-Clock gate enables, both modes, both corners        setup at least +0.490 ns, hold at least +0.252 ns
-Power, functional workload (typical)                53.0 mW (goal at most 68 mW), of it 18.1 mW in the
+clk_core 117.5 MHz, func and shift                  met at every corner (table above, sign-off 10)
+RGMII transmit lanes within ±300 ps of TXC          -211 to +125 ps slow, -84 to +56 ps fast
+RGMII receive setup and hold                        at least +490 ps setup and +488 ps hold
+TXC duty cycle 45 to 55%                            49.4 to 51.0% slow, 49.7 to 50.4% fast
+Port flop skew ≤ 150 ps                             func 117 ps slow, 48 ps fast; shift 118 ps slow,
+                                                    57 ps fast
+clk_core skew ≤ 0.6 ns                              0.580 ns slow, 0.210 ns fast
+clk_core insertion delay ≤ 2.7 ns                   func 2.651 ns slow, 1.035 ns fast; shift 2.693 ns
+                                                    slow, 1.054 ns fast
+Reset recovery, removal and capture bound ≥ 2 ns    at least +2.168 ns (removal, rxa), slow corner
+Clock gate enables, both modes, both corners        setup at least +0.716 ns, hold at least +0.207 ns
+SRAM read and input hold                            read at least +0.899 ns slow, hold at least
+                                                    +0.174 ns fast
+Power, functional workload (typical)                51.43 mW (goal at most 68 mW), of it 16.3 mW in the
                                                     clock trees
-Power, shift workload (typical)                     52.5 mW
-Static IR drop ≤ 3% per rail                        0.077% (0.93 mV) functional, 0.045% (0.55 mV) shift
-Utilization                                         56.9% routed, in release 1.0's core
-DRC and LVS                                         pass, main rules (sign-off 07)
-Cells, about 95,000 (ceiling 190,000)               95,065, of them 90,284 logic cells; 25,835 registers
+Power, shift workload (typical)                     52.2 mW
+Static IR drop ≤ 3% per rail                        0.077% (0.92 mV) functional, 0.044% (0.52 mV) shift
+Utilization                                         56.6% routed, in release 1.0's core
+DRC and LVS                                         pass, main rules (sign-off 10)
+Cells, about 95,000 (ceiling 190,000)               90,284 logic cells in the synthesized netlist; 25,835 registers
 Die area at most 6.9 mm²                            6.75 mm², release 1.0's outline and pins
 Line rate on both ports                             100% in the workload run
-Test coverage, mutants                              coverage passes; mutants 25 of 30 (83.3%), under the
-                                                    85% bar, 17 of 20 in control (pending: the
-                                                    testbench is locked for this release)
+Test coverage, mutants                              coverage passes; mutants 28 of 30 (93.3%), 16 of 20 (80%) in
+                                                    control
 ==================================================  ====================================================
 
-Weaknesses found on the way: the reset trees are long buffer chains across the
-die, and the core reset's recovery keeps only +0.401 ns at the slow corner in
-sign-off 07 (+0.150 ns against the 8.51 ns bound in our capture check). The
-ECO round now leaves their nets to resizing, after its repair once put the
-recovery 2.9 ns out.
+Views
+-----
+
+``make views THREADS=8`` rebuilds every view into ``build/views``; the small
+ones are committed in ``views/`` and compared by sign-off's rebuilt check. The
+large ones of release 1.1 have these SHA-256 sums.
+
+==================================  ==================================================================
+File                                SHA-256
+==================================  ==================================================================
+``tsn_controller.gds``              ``fe01d8531ef5828ef8076ed4d7b8c1a9f63766fa7ad9fdce540a3e511cee481e``
+``tsn_controller.v``                ``17aacf2005d40e83b98994696081d751fbb106ce89724a3345a6a49ac6710c59``
+``tsn_controller_slow.spef``        ``a01698e00dc28635a22bd3a76a68e8b219dcec86a901df6aa43d0818dcadf405``
+``tsn_controller_typ.spef``         ``7386370735dc4afb90dd024f5faf41618e2709910500dab0754fb52be1d890b8``
+``tsn_controller_fast.spef``        ``ecb8af8c503d445d945baa14589e903a84a5befc5e9e2cfe85bcbe0c4e9533e1``
+==================================  ==================================================================
 
 Timing model
 ------------
 
-The timing model is now timed against flat timing from the block's reference
+The timing model is timed against flat timing from the block's reference
 registers, and its host stream and AXI4-Lite input checks carry a margin for
-the driver into a lumped pin load and for the reference register that another
-extraction may pick (30 ps), so no arc reads better than flat timing at any
-port (``make check-model-ports``, every port, both corners, setup and hold).
-The pessimism that is left is listed with its size in
-``scripts/checks/model_pessimism.txt``.
+the driver into a lumped pin load and for the reference register that
+sign-off's constraints pick with their parasitics read (70 ps), so no arc
+reads better than flat timing at any port (``make check-model-ports``, every
+port, both corners, setup and hold), and sign-off's pick lies within the
+margin (``make report-reference-spread``). The pessimism that is left is
+listed with its size in ``scripts/checks/model_pessimism.txt``.
 
 Resets in test
 --------------

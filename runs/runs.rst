@@ -87,6 +87,10 @@ Whole sign-off runs
 05  6_eco of layout run 20     31 PASS, release  +0.065           +0.079          signoff_05_release.rst
 06  clean clone of 3f7127b     31 PASS, release  +0.065           +0.079          signoff_06_release.rst
 07  6_eco of layout run 21     30, FAIL (2)      +0.066           +0.080          signoff_07_release.rst
+08  6_eco of layout run 22     no verdict (OOM)                                  signoff_08_10_record.rst
+09  6_eco of layout run 22     no verdict (stop)                                 signoff_08_10_record.rst
+10  6_eco of layout run 22     31 PASS, record   +0.064           +0.077          signoff_08_10_record.rst
+11  clean clone of 4ea199b     first run OOM                                     signoff_11_release.rst
 ==  =========================  ================  ===============  ==============  ==================================
 
 The per-lane RGMII tables of the second are in rgmii_lanes_550b191.rst, those of
@@ -110,3 +114,8 @@ Layout run 22 is release 1.1 with planned reset trees: the same netlist through 
 place stage builds each reset domain's tree and whose clock tree, route and ECO stages were mended for the clock
 targets on the new placement. Its trials are in reset_trees_run22.rst, and the bench cases for the survivors of
 sign-off 07's mutant draw in bench_survivors.rst.
+
+Sign-offs 08 to 10 are whole runs with --record on layout run 22. The first two ended before their verdict (the
+machine's memory, then its shutdown); sign-off 10, on commit b226215, gave SIGNOFF PASS and renewed signoff.csv,
+committed as 4ea199b, the release commit of release 1.1. Sign-off 11 is release 1.1: make signoff with --release in
+a clean clone of 4ea199b.
