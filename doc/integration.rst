@@ -343,8 +343,8 @@ points adds to it and must be held within the chip's own share of its budget.
 What was not checked or not signed off
 --------------------------------------
 
-A whole sign-off run of layout run 22 (sign-off 10) passed every check; the
-release run is in the release notes. The following were not run, not judged by
+Sign-off of layout run 22 passed every check, in a whole run with --record
+(sign-off 10) and with the release bars from a clean clone (sign-off 11). The following were not run, not judged by
 sign-off, or are known to be open.
 
 ========================================= ==============================================================================

@@ -3,8 +3,9 @@ tsn_controller release 1.1
 
 Release 1.1 is the design of commit 4ea199b (RTL, flow, constraints, testbench
 and views). A whole sign-off run with ``--record`` on its layout (sign-off 10)
-gave SIGNOFF PASS, and the run with the release bars from a clean clone
-(sign-off 11) is recorded in runs/signoff_11_release.rst. The commits after it
+gave SIGNOFF PASS, and ``make signoff`` with the release bars from a clean
+clone (sign-off 11, runs/signoff_11_release.rst) gave SIGNOFF PASS with every
+figure equal. The commits after it
 add only records and documents, and the README names the release commit. It is release 1.0 with its power
 recovered and its reset distribution planned: the same function, outline,
 pins, supply straps and timing targets, and the workload power at the typical
@@ -99,8 +100,9 @@ is unchanged, and tests/ gained the cases of the new own checks (the release
 release 1.1 (seven RTL fault patches rewritten against the gated RTL, the
 model port fault at 80 ps, and the power table, scan description and outline
 faults). The bench's twelve runs take 78.5 s of wall time in the simulator
-as ``make sim`` builds it (75.6 s before the new phases) and 93 s in
-sign-off's bench check, against sign-off's guidance of 40 s for all runs.
+as ``make sim`` builds it (75.6 s before the new phases) and 108 to 134 s in
+sign-off's bench check (sign-offs 10 and 11, at -j 8 and -j 12), against
+sign-off's guidance of 40 s for all runs; this is not met and stays listed.
 
 Power by group
 --------------
@@ -151,7 +153,7 @@ hold, capture (our capture check)                                           +0.0
 ==================================================  ====================================================
 Target                                              Result (layout run 22)
 ==================================================  ====================================================
-clk_core 117.5 MHz, func and shift                  met at every corner (table above, sign-off 10)
+clk_core 117.5 MHz, func and shift                  met at every corner (table above, sign-offs 10 and 11)
 RGMII transmit lanes within ±300 ps of TXC          -211 to +125 ps slow, -84 to +56 ps fast
 RGMII receive setup and hold                        at least +490 ps setup and +488 ps hold
 TXC duty cycle 45 to 55%                            49.4 to 51.0% slow, 49.7 to 50.4% fast
@@ -169,7 +171,7 @@ Power, functional workload (typical)                51.43 mW (goal at most 68 mW
 Power, shift workload (typical)                     52.2 mW
 Static IR drop ≤ 3% per rail                        0.077% (0.92 mV) functional, 0.044% (0.52 mV) shift
 Utilization                                         56.6% routed, in release 1.0's core
-DRC and LVS                                         pass, main rules (sign-off 10)
+DRC and LVS                                         pass, main rules (sign-offs 10 and 11)
 Cells, about 95,000 (ceiling 190,000)               90,284 logic cells in the synthesized netlist; 25,835 registers
 Die area at most 6.9 mm²                            6.75 mm², release 1.0's outline and pins
 Line rate on both ports                             100% in the workload run

@@ -90,7 +90,7 @@ Whole sign-off runs
 08  6_eco of layout run 22     no verdict (OOM)                                  signoff_08_10_record.rst
 09  6_eco of layout run 22     no verdict (stop)                                 signoff_08_10_record.rst
 10  6_eco of layout run 22     31 PASS, record   +0.064           +0.077          signoff_08_10_record.rst
-11  clean clone of 4ea199b     first run OOM                                     signoff_11_release.rst
+11  clean clone of 4ea199b     31 PASS, release  +0.064           +0.077          signoff_11_release.rst
 ==  =========================  ================  ===============  ==============  ==================================
 
 The per-lane RGMII tables of the second are in rgmii_lanes_550b191.rst, those of
@@ -118,4 +118,5 @@ sign-off 07's mutant draw in bench_survivors.rst.
 Sign-offs 08 to 10 are whole runs with --record on layout run 22. The first two ended before their verdict (the
 machine's memory, then its shutdown); sign-off 10, on commit b226215, gave SIGNOFF PASS and renewed signoff.csv,
 committed as 4ea199b, the release commit of release 1.1. Sign-off 11 is release 1.1: make signoff with --release in
-a clean clone of 4ea199b.
+a clean clone of 4ea199b; its first run ran out of memory at -j 12 in faults, and its second, at -j 8 in the same
+clone, gave SIGNOFF PASS.

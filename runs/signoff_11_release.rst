@@ -71,4 +71,46 @@ Second run (-j 8)
 
 ``make signoff`` was started again in the same clone at -j 8 (``SIGNOFF_JOBS=8``), where synthesis, layout and
 views were up to date, so it went straight to sign-off; at -j 8 the fault compilations would take about 26 GB by the
-same measure. It was started at 13:33 UTC and was still running when this record was first committed.
+same measure. It ran from 13:33 to about 15:39 UTC and ended in SIGNOFF PASS with the release bars::
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      9 of 9 items passed, 1 s
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  size         2 of 2 items passed, 16 s
+   PASS  placement    3 of 3 items passed, 45 s
+   PASS  structure    7 of 7 items passed, 68 s
+   PASS  antenna      1 of 1 items passed, 112 s
+   PASS  grid         7 of 7 items passed, 118 s
+   PASS  equiv        6 of 6 items passed, 250 s
+   PASS  crossings    8 of 8 items passed, 392 s
+   PASS  parasitics   3 of 3 items passed, 667 s
+   PASS  electrical   19 of 19 items passed, 668 s
+   PASS  corners      12 of 12 items passed, 672 s
+   PASS  slack        39 of 39 items passed, 672 s
+   PASS  bench        20 of 20 items passed, 1085 s
+   PASS  lvs          12 of 12 items passed, 1264 s
+   PASS  coverage     3 of 3 items passed, 1327 s
+   PASS  drc          3 of 3 items passed, 1538 s
+   PASS  power        7 of 7 items passed, 1729 s
+   PASS  clocks       22 of 22 items passed, 2134 s
+   PASS  constrained  19 of 19 items passed, 2135 s
+   PASS  exceptions   3 of 3 items passed, 2135 s
+   PASS  sdc          27 of 27 items passed, 2135 s
+   PASS  routing      6 of 6 items passed, 2254 s
+   PASS  macros       15 of 15 items passed, 2351 s
+   PASS  ir           2 of 2 items passed, 2468 s
+   PASS  gatesim      24 of 24 items passed, 2716 s
+   PASS  rtl          6 of 6 items passed, 2856 s
+   PASS  mutants      2 of 2 items passed, 3418 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       49 of 49 items passed, 3302 s
+   PASS  record       19 of 19 items passed, 0 s
+   PASS die size: LEF 3068.16 x 2199.96, DEF 3068.16 x 2199.96 um
+   SIGNOFF PASS tsn_controller: 31 passed; not applicable: lock, frozen, levels
+
+Every figure of its report equals sign-off 10's (power 51.426 mW, setup +0.0637 ns, hold +0.0766 ns, IR drop
+0.077%, mutants 93.3% and 80.0%, the per-corner slacks of the release notes) except the bench's wall time, 114 s
+here. The record check compared the figures with runs/signoff.csv of 4ea199b (19 of 19). Our own checks after it
+all passed again, as in the first run.

@@ -39,12 +39,13 @@ Release 1.1 is commit 4ea199b. A whole run with `--record` on layout run 22 in t
 [runs/signoff_08_10_record.rst](runs/signoff_08_10_record.rst)) ended in **SIGNOFF PASS** with 31 checks passed and
 renewed [runs/signoff.csv](runs/signoff.csv), which commit 4ea199b holds; two earlier whole runs on the same layout
 (sign-offs 08 and 09) ended before their verdict, one for the machine's memory and one when the machine was shut
-down. From a clean clone of 4ea199b with build/ empty, `make signoff THREADS=8 SIGNOFF_JOBS=12
+down. From a clean clone of 4ea199b with build/ empty, `make signoff THREADS=8
 SIGNOFF_OPTIONS=--release` rebuilt layout run 22 byte for byte from committed files (synthesis 4 minutes, layout
-and views 8 minutes), and `signoff run --release` passed every check up to goals, mutants included, before the
-machine's memory stopped it in the faults check (sign-off 11, first run,
-[runs/signoff_11_release.rst](runs/signoff_11_release.rst)); our own checks after it passed. The release run's
-verdict is that of its second run at `SIGNOFF_JOBS=8` in the same clone, which the record gives. The mutants check caught 28 of 30 (93.3%) in
+and views 8 minutes) and ended in **SIGNOFF PASS** with the release bars, 31 checks passed, and our own checks
+after it passed (sign-off 11, [runs/signoff_11_release.rst](runs/signoff_11_release.rst)). Its first run, at
+`SIGNOFF_JOBS=12`, passed every check up to goals and was then stopped by the machine's memory in the faults check;
+the verdict is that of the second run at `SIGNOFF_JOBS=8` in the same clone, with the layout up to date. In the
+clone the lock check printed N/A (no locked limits lie beside it); it passed in the project's checkout. The mutants check caught 28 of 30 (93.3%) in
 all and 16 of 20 (80%) in control. What stays open, each with its reason, is in [signoff/pending](signoff/pending) and
 the release notes.
 
@@ -96,7 +97,7 @@ unit's power before and after.
 
 | Target (specification) | Measured on release 1.1 (layout run 22) | Where from |
 |---|---|---|
-| Clock 117.5 MHz (8.51 ns), func and shift, slow, typical and fast corners, 5% OCV | setup and hold met in both modes at every corner, worst setup +0.064 ns, worst hold +0.077 ns | sign-off 10, slack |
+| Clock 117.5 MHz (8.51 ns), func and shift, slow, typical and fast corners, 5% OCV | setup and hold met in both modes at every corner, worst setup +0.064 ns, worst hold +0.077 ns | sign-offs 10 and 11, slack |
 | Placed WNS within 5% of the period (-0.43 ns), slow corner, func | -0.139 ns | layout run 22, place report |
 | RGMII transmit lanes within ±0.3 ns of TXC at both corners | -211 to +125 ps slow, -84 to +56 ps fast (window -250 to +150 ps, with the common-path credit) | layout run 22, our lane check; views/rgmii_lanes.rst |
 | RGMII receive lanes captured with positive setup and hold at both corners | at least +490 ps setup and +488 ps hold | layout run 22, our lane check |
@@ -110,15 +111,15 @@ unit's power before and after.
 | Scan capture timing (test_mode 1, scan_en 0, 40 ns) | worst setup +4.068 ns (slow), worst hold +0.061 ns (fast) | layout run 22, our capture check |
 | SRAM read and input hold (review finding R19) | read at least +0.899 ns slow, input hold at least +0.174 ns fast, SRAM clocks 0.107 to 0.223 ns ahead of the register mean | layout run 22, SRAM slack report |
 | Clock gate enables timed at every corner in both modes | worst setup +0.716 ns (slow, func), worst hold +0.207 ns (fast), 1,256 gates | layout run 22, `make report-gate-enables` |
-| Clocks: built trees, slew, registers at ports near their mean (sign-off clocks), both modes | pass | sign-off 10, clocks and electrical |
-| Utilization 56% (the rule that sized the core) | 56.6% routed; the core keeps release 1.0's size | sign-off 10, placement |
-| Static IR drop ≤ 3% per rail, func workload | 0.077% (0.92 mV), fed where an assumed chip TopMetal2 grid of 200 um pitch crosses the TopMetal1 straps | sign-off 10, ir |
+| Clocks: built trees, slew, registers at ports near their mean (sign-off clocks), both modes | pass | sign-offs 10 and 11, clocks and electrical |
+| Utilization 56% (the rule that sized the core) | 56.6% routed; the core keeps release 1.0's size | sign-offs 10 and 11, placement |
+| Static IR drop ≤ 3% per rail, func workload | 0.077% (0.92 mV), fed where an assumed chip TopMetal2 grid of 200 um pitch crosses the TopMetal1 straps | sign-offs 10 and 11, ir |
 | Static IR drop ≤ 3% per rail and power, shift workload | 52.2 mW over 1,000 shift cycles at 25 MHz (54.5 mW at release 1.0); IR drop 0.044% (0.52 mV) | make signoff-shift-power on layout run 22 |
-| Power (workload run, typical corner), goal at most 68 mW | 51.43 mW (97.5 mW at release 1.0), of it 16.3 mW in the clock trees | sign-off 10, power and goals |
-| DRC (no waiver) and LVS | pass (main rules; density and extra rules not run) | sign-off 10, drc, lvs |
-| Line rate on both ports both ways (FIGURE line_rate_pct 100) | 100 in the workload run (goal passes) | sign-off 10, bench and goals |
-| Cells about 95,000 (planned size; sign-off ceiling 190,000) | 90,284 logic cells in the synthesized netlist, 25,835 registers | sign-off 10, size |
-| Die area at most 6.9 mm2 (goal) | 6.75 mm2 (3,068.16 x 2,199.96 um, release 1.0's outline) | sign-off 10, goals |
+| Power (workload run, typical corner), goal at most 68 mW | 51.43 mW (97.5 mW at release 1.0), of it 16.3 mW in the clock trees | sign-offs 10 and 11, power and goals |
+| DRC (no waiver) and LVS | pass (main rules; density and extra rules not run) | sign-offs 10 and 11, drc, lvs |
+| Line rate on both ports both ways (FIGURE line_rate_pct 100) | 100 in the workload run (goal passes) | sign-offs 10 and 11, bench and goals |
+| Cells about 95,000 (planned size; sign-off ceiling 190,000) | 90,284 logic cells in the synthesized netlist, 25,835 registers | sign-offs 10 and 11, size |
+| Die area at most 6.9 mm2 (goal) | 6.75 mm2 (3,068.16 x 2,199.96 um, release 1.0's outline) | sign-offs 10 and 11, goals |
 
 The planned size is about 95,000 cells. The first estimate of about 31,000 did not hold for the specified
 function (the registers alone come to about 25,000), and the specification's size was corrected to the
