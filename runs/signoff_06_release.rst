@@ -38,7 +38,7 @@ exited 0. The mutant draw caught 27 of 30 in all again, with the same
 survivors as sign-off 05.
 
 Sign-off ran from the clone's folder, where no locked limits lie beside it, so
-its lock check printed N/A ("there is no ../shared/lock"). ``signoff run
+its lock check printed N/A (no locked limits beside the clone). ``signoff run
 --only lock`` in the project's own checkout passed (2 of 2) on a tree whose
 locked files equal those of commit 3f7127b.
 

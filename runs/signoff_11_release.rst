@@ -16,7 +16,6 @@ the committed ones in views/.
 
 ``signoff run --release -j 12`` then passed every check up to goals, mutants included::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    PASS  rebuilt      9 of 9 items passed, 1 s
    PASS  design       14 of 14 items passed, 7 s
@@ -62,8 +61,8 @@ The mutant draw and its survivors equal sign-off 10's: 28 of 30 and 16 of 20 in 
 Lock
 ----
 
-Sign-off ran from the clone's folder, where no locked limits lie beside it, so its lock check printed N/A ("there
-is no ../shared/lock"), as in sign-off 06. ``signoff run --only lock`` in the project's own checkout, whose
+Sign-off ran from the clone's folder, where no locked limits lie beside it, so its lock check printed N/A (left out
+of the excerpts below and above), as in sign-off 06. ``signoff run --only lock`` in the project's own checkout, whose
 signoff/ folder equals that of 4ea199b, passed (2 of 2), and so did sign-off 10's lock check there.
 
 Second run (-j 8)
@@ -73,7 +72,6 @@ Second run (-j 8)
 views were up to date, so it went straight to sign-off; at -j 8 the fault compilations would take about 26 GB by the
 same measure. It ran from 13:33 to about 15:39 UTC and ended in SIGNOFF PASS with the release bars::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    PASS  rebuilt      9 of 9 items passed, 1 s
    PASS  design       14 of 14 items passed, 5 s
