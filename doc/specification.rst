@@ -563,9 +563,10 @@ preempt       verify, hold and release at gate close, class changes with frames 
 config        register map: reset values, access types, unmapped addresses, snapshot reads, read and write
               in one cycle, a counter increment moved cycle by cycle past counter_clear
 selection     head frames at the longest window's limit, a held preemptable rest with no usable window,
-              express frames around a resume, the last legal boundary and respond mPackets, a forward time
-              step into a window, entry pieces shorter than the gate latency, the gates disabled behind a
-              cycle end; a gate watch checks every mPacket on both lines
+              express frames around a resume, the last legal boundary (on both ports, in steps of three core
+              cycles) and respond mPackets, a forward time step into a window, entry pieces shorter than the
+              gate latency, the gates disabled behind a cycle end; a gate watch checks every mPacket on both
+              lines
 schedules     a gate list restarted by gate_enable, then the test-mode clocks (TXC from scan_clk)
 ============= ==================================================================================================
 
