@@ -348,6 +348,10 @@ patch = "tests/cases/faults/respond_beside_express_take.patch"
 fails = "bench:run/test=selection"
 
 [[fault]]
+patch = "tests/cases/faults/boundary_at_two_bytes.patch"
+fails = "bench:run/test=selection"
+
+[[fault]]
 name = "scan_description_length"
 build = "python3 tests/cases/faults/scan_description_length.py build/views/tsn_controller_scan.txt"
 command = "make check-scan-description"
