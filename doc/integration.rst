@@ -370,7 +370,7 @@ TopMetal1 strap of the block that it crosses. The analysis feeds the block at
 those crossings, 440 points per net at y about 111 um and every 200 um above
 it (the supply points are written from the routed DEF by the project's supply
 point script). The supply is the kit's nominal 1.2 V core supply. With those
-feed points sign-off 12 found a static IR drop of 0.085% (1.02 mV) on layout run 23
+feed points sign-offs 12 and 13 found a static IR drop of 0.085% (1.02 mV) on layout run 23
 with the functional workload (56.09 mW at the typical corner), and the shift
 workload (``make signoff-shift-power``) gave 0.043% (0.51 mV at 54.5 mW), both
 against a limit of 3% per rail. A coarser or partly connected chip grid needs
@@ -383,9 +383,9 @@ points adds to it and must be held within the chip's own share of its budget.
 What was not checked or not signed off
 --------------------------------------
 
-Sign-off of layout run 23 is sign-off 12, a whole run with --record, whose
-verdict is SIGNOFF FAIL: 30 checks passed, and the faults check failed one fault entry whose expected words were those of layout run 22 (see the sign-off 12 record). The block is not signed off. The following were not run, not judged by sign-off, or
-are known to be open.
+Layout run 23 is signed off by sign-off 13, a run with the release bars that
+gave SIGNOFF PASS with 32 checks (see the sign-off 13 record). The following
+were not run, not judged by sign-off, or are known to be open.
 
 ========================================= ==============================================================================
 Item                                      Status and reason
@@ -404,20 +404,18 @@ Reset logic in scan                       The resets are held high in shift and 
                                           the synchronizers' functional side or a reset net stuck high. Only the
                                           functional testbench exercises them (see Scan and test pins).
 Counter wrap                              Not exercised. The counters cannot be preloaded, so a wrap takes 2^32 events.
-Testbench run time                        The twelve testbench runs, test=selection among them, took 172 s in all
-                                          in sign-off 12, over sign-off's 40 s budget, which sign-off only notes. The
+Testbench run time                        The twelve testbench runs, test=selection among them, took 142 s in all
+                                          in sign-off 13, over sign-off's 40 s budget, which sign-off only notes. The
                                           simulator schedules arrays whose words sit on different gated clocks
                                           slowly.
 Verify failure run                        The 802.3br verify failure after three unanswered verify mPackets needs 3.3 ms
                                           of simulation and runs in CI (``make verify-failure``), not in sign-off, so
-                                          the verify attempt count mutant is a survivor of the mutant draw of release
-                                          1.1's RTL.
-Mutant survivors                          Five more survivors of that draw have no killing test: a tx_queues entry and
-                                          stream_filter's meter_enable without their reset, the stream table
-                                          wrapper's extra read during a write, mac_rx's packet_error on a flush or
-                                          cut, and rx_writer's walker taking a job while it walks. The run record
-                                          "Testbench cases for the survivors of sign-off 07's mutant draw" argues
-                                          each from the RTL.
+                                          the verify attempt count mutant survives sign-off 13's mutant draw.
+Mutant survivors                          Four more survivors of that draw have no killing test: a tx_queues entry
+                                          without its reset, the stream table wrapper's extra read during a write,
+                                          mac_rx's packet_error on a flush or cut, and rx_writer's walker taking a
+                                          job while it walks. The run record "Testbench cases for the survivors of
+                                          sign-off 07's mutant draw" argues each from the RTL.
 Timestamp origin                          The check of the stamp after a time set rests on the testbench's reading of
                                           the cycle in which TIME_CTRL.set loads, which the documents give only as within
                                           4 cycles.
