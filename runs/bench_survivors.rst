@@ -302,3 +302,7 @@ initial values (``+verilator+noassert +verilator+seed+1 +verilator+rand+reset+1`
    20 ns cycle, expected 0xff of the new list's entry 0
 
 The unmutated branch passes with the same options. This was not a run of sign-off's mutants check.
+
+Sign-off 13 drew the same mutants from the same RTL with the bench of commit 9da1ce4. Its mutants check caught
+28 of 30 in all and 17 of 20 in control: mutant 93 and the one that hung the bench in sign-off 12 were caught,
+and 8, 27, 94, 104 and 107 survived with the outcomes above.
