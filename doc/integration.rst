@@ -383,9 +383,10 @@ points adds to it and must be held within the chip's own share of its budget.
 What was not checked or not signed off
 --------------------------------------
 
-Layout run 23 is signed off by sign-off 13, a run with the release bars that
-gave SIGNOFF PASS with 32 checks (see the sign-off 13 record). The following
-were not run, not judged by sign-off, or are known to be open.
+Layout run 23 is signed off by sign-off 14, a run with the release bars from a
+clean clone of release 1.2 that gave SIGNOFF PASS with 32 checks (see the
+sign-off 14 record). The following were not run, not judged by sign-off, or
+are known to be open.
 
 ========================================= ==============================================================================
 Item                                      Status and reason
@@ -396,7 +397,8 @@ DRC extra rules                           Sign-off does not run the kit's extra 
                                           so it checks the main rules only (590 rules). One run with the extra rules
                                           (``make signoff-extra-drc``, 862 rules, 92 minutes at 4 jobs) on release
                                           1.0's layout (layout run 20) found no marker. Layout run 23 has not been
-                                          run with them, and the run is not part of the sign-off verdict.
+                                          run with them: a run beside sign-off 14 ran out of memory and was stopped.
+                                          The run is not part of the sign-off verdict.
 Density                                   Density was not checked. The chip's fill and density check must cover the
                                           block.
 Capture-mode timing                       Timed by our own capture check only, not by sign-off (see Scan and test pins).
@@ -404,13 +406,13 @@ Reset logic in scan                       The resets are held high in shift and 
                                           the synchronizers' functional side or a reset net stuck high. Only the
                                           functional testbench exercises them (see Scan and test pins).
 Counter wrap                              Not exercised. The counters cannot be preloaded, so a wrap takes 2^32 events.
-Testbench run time                        The twelve testbench runs, test=selection among them, took 142 s in all
-                                          in sign-off 13, over sign-off's 40 s budget, which sign-off only notes. The
+Testbench run time                        The twelve testbench runs, test=selection among them, took 145 s in all
+                                          in sign-off 14, over sign-off's 40 s budget, which sign-off only notes. The
                                           simulator schedules arrays whose words sit on different gated clocks
                                           slowly.
 Verify failure run                        The 802.3br verify failure after three unanswered verify mPackets needs 3.3 ms
                                           of simulation and runs in CI (``make verify-failure``), not in sign-off, so
-                                          the verify attempt count mutant survives sign-off 13's mutant draw.
+                                          the verify attempt count mutant survives sign-off 14's mutant draw.
 Mutant survivors                          Four more survivors of that draw have no killing test: a tx_queues entry
                                           without its reset, the stream table wrapper's extra read during a write,
                                           mac_rx's packet_error on a flush or cut, and rx_writer's walker taking a

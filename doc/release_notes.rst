@@ -4,12 +4,15 @@ tsn_controller release 1.2
 Release 1.2 is release 1.1 with transmission selection, gate control and two
 receive faults mended, laid out again as layout run 23 with release 1.1's
 flow, core, outline and pins, and with hand-off views that stand alone. It is
-the design of commit 9da1ce4 (RTL, flow, constraints, testbench and views).
-``make signoff`` with the release bars in the working tree at that commit
-(sign-off 13, runs/signoff_13_release.rst) gave SIGNOFF PASS with 32 checks,
-and its figures equal those that a whole run with ``--record`` on the same
-layout (sign-off 12) wrote. The commits after it add the selection run's
-last-boundary sweep on both ports with its fault, and records. Release 1.1
+the design of commit e0701a4 (RTL, flow, constraints, testbench and views).
+``make signoff`` with the release bars in a clean clone of that commit
+(sign-off 14, runs/signoff_14_release.rst) rebuilt layout run 23 byte for
+byte and gave SIGNOFF PASS with 32 checks and all 62 faults caught, and its
+figures equal those that a whole run with ``--record`` on the same layout
+(sign-off 12) wrote. The same run in the working tree at commit 9da1ce4,
+before the selection run's last-boundary sweep on both ports and its fault,
+also passed (sign-off 13). The commits after e0701a4 add records only.
+Release 1.1
 (commit 4ea199b, below) stays buildable and named.
 
 What changed
@@ -91,13 +94,13 @@ entry pieces, and the gates disabled around the switch into entry 0. The
 errors and resets runs gained the reassembly error counted once and receive
 resets released at every nibble value. Sign-off allows twelve runs, so the
 test-mode clock phase moved to the end of the schedules run. The faults check
-plants nine faults of the mends and three of the views. In sign-off 13's bench check the twelve runs took 142 s in all, against sign-off's guidance of 40 s; this is not met and stays listed.
+plants nine faults of the mends and three of the views. In sign-off 14's bench check the twelve runs took 145 s in all, against sign-off's guidance of 40 s; this is not met and stays listed.
 
 Figures
 -------
 
 ==========================================  ==============  ==============  ==============
-Worst slack, ns (sign-offs 12 and 13)       slow            typical         fast
+Worst slack, ns (sign-offs 12 to 14)        slow            typical         fast
 ==========================================  ==============  ==============  ==============
 setup, functional                           +0.057          +0.087          +0.109
 hold, functional                            +0.078          +0.144          +0.090
@@ -112,7 +115,7 @@ hold, capture (our capture check)                                           +0.0
 ==================================================  ====================================================
 Target                                              Result (layout run 23)
 ==================================================  ====================================================
-clk_core 117.5 MHz, func and shift                  met at every corner (table above, sign-off 13)
+clk_core 117.5 MHz, func and shift                  met at every corner (table above, sign-off 14)
 RGMII transmit lanes within ±300 ps of TXC          -209 to +134 ps slow, -83 to +60 ps fast
 RGMII receive setup and hold                        at least +537 ps setup and +515 ps hold
 TXC duty cycle 45 to 55%                            49.5 to 50.9% slow, 49.8 to 50.4% fast
@@ -129,11 +132,11 @@ Power, functional workload (typical)                56.09 mW (goal at most 68 mW
 Power, shift workload (typical)                     54.5 mW
 Static IR drop ≤ 3% per rail                        0.085% (1.02 mV) functional, 0.043% (0.51 mV) shift
 Utilization                                         missed: 59.3% routed, in release 1.0's core
-DRC and LVS                                         pass, main rules (sign-off 13)
+DRC and LVS                                         pass, main rules (sign-off 14)
 Cells, about 95,000 (ceiling 190,000)               99,957 logic cells in the synthesized netlist; 26,957 registers
 Die area at most 6.9 mm²                            6.75 mm², release 1.0's outline and pins
 Line rate on both ports                             100% in the workload run
-Test coverage, mutants                              coverage passes; mutants 28 of 30 in all, 17 of 20 in control (sign-off 13)
+Test coverage, mutants                              coverage passes; mutants 28 of 30 in all, 17 of 20 in control (sign-off 14)
 ==================================================  ====================================================
 
 Views
@@ -166,9 +169,9 @@ These items are listed in signoff/pending with their reasons.
 
 One planted fault of the mends is outside sign-off's faults list:
 ``short_piece_rereads`` is caught only by the gate latency assertion, which
-stops the simulator. ``boundary_at_two_bytes`` survived every bench run of
-release 1.2 and is caught since commit faf6257 by the selection run's
-last-boundary sweep on both ports, in steps of three core cycles. A frame
+stops the simulator. ``boundary_at_two_bytes`` is caught by the selection
+run's last-boundary sweep on both ports, in steps of three core cycles
+(commit faf6257), and is in the list. A frame
 already taken when the time of day steps forward can still cross its gate's
 close.
 

@@ -34,7 +34,7 @@ failed and what went unchecked.
 20  570983d             eco          0.000       0.000     0.000   0          0    2.64      57.1   whole run, sign-off 04   6896957
 21  53504b0             eco          0.000       0.000     0.000   0          0    2.62      56.9   whole run, sign-off 07   e21d037
 22  53504b0             eco          0.000       0.000     0.000   0          0    2.60      56.6   whole runs 08 and 09     fc24ffd
-23  2e0d509             eco          0.000       0.000     0.000   0          0    2.78      59.3   whole runs 12 and 13     b226215
+23  2e0d509             eco          0.000       0.000     0.000   0          0    2.78      59.3   whole runs 12 to 14      b226215
 ==  ==================  ===========  ==========  ========  ======  =========  ===  ========  =====  =======================  =========
 
 "fp" marks a cell area taken at the floorplan, after the scan swap. Run 01's
@@ -77,6 +77,7 @@ Records
 * 23_mended_rtl.rst (layout run 23)
 * signoff_12_record.rst (sign-off 12, layout run 23)
 * signoff_13_release.rst (sign-off 13, layout run 23)
+* signoff_14_release.rst (sign-off 14, release 1.2, layout run 23)
 
 Whole sign-off runs
 -------------------
@@ -97,6 +98,7 @@ Whole sign-off runs
 11  clean clone of 4ea199b     31 PASS, release  +0.064           +0.077          signoff_11_release.rst
 12  6_eco of layout run 23     30, FAIL faults   +0.057           +0.078          signoff_12_record.rst
 13  6_eco of layout run 23     32 PASS, release  +0.057           +0.078          signoff_13_release.rst
+14  clean clone of e0701a4     32 PASS, release  +0.057           +0.078          signoff_14_release.rst
 ==  =========================  ================  ===============  ==============  ==================================
 
 The per-lane RGMII tables of the second are in rgmii_lanes_550b191.rst, those of
@@ -133,4 +135,6 @@ clone, gave SIGNOFF PASS.
 Sign-off 12 is a whole run with --record on layout run 23 at commit b7abb70. It failed one entry of its
 faults check, whose expected words named layout run 22's scan chain length, and renewed signoff.csv.
 Sign-off 13 is make signoff with --release in the working tree at commit 9da1ce4, on the same build. It gave
-SIGNOFF PASS with 32 checks and figures equal to signoff.csv.
+SIGNOFF PASS with 32 checks and figures equal to signoff.csv. Sign-off 14 is release 1.2: make signoff with
+--release in a clean clone of e0701a4, which rebuilt layout run 23 byte for byte and gave SIGNOFF PASS with 62
+faults caught.

@@ -11,16 +11,18 @@ the gate lists and the stream table.
 
 ## Status
 
-The working tree holds release 1.2: release 1.1 with its transmission selection, gate control and two receive
-faults mended, laid out again as layout run 23 ([runs/23_mended_rtl.rst](runs/23_mended_rtl.rst)). It is
-**signed off**. `make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_OPTIONS=--release` in the working tree at commit
-9da1ce4 gave **SIGNOFF PASS** with 32 checks (sign-off 13, [runs/signoff_13_release.rst](runs/signoff_13_release.rst)):
-timing in both modes at every corner, DRC, LVS, IR, power, bench, coverage, gatesim, mutants (28 of 30 caught in
-all, 17 of 20 in control), all 61 faults, goals and the record, whose figures sign-off 12, a whole run with
-`--record` on the same layout ([runs/signoff_12_record.rst](runs/signoff_12_record.rst)), wrote. Sign-off 12
-itself ended in SIGNOFF FAIL on one fault entry whose expected words named layout run 22's chain length, since
-corrected. The commits after 9da1ce4 add the selection run's last-boundary sweep on both ports with its fault
-(commit faf6257) and records.
+The working tree holds release 1.2, commit e0701a4: release 1.1 with its transmission selection, gate control
+and two receive faults mended, laid out again as layout run 23 ([runs/23_mended_rtl.rst](runs/23_mended_rtl.rst)).
+It is **signed off**. `make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_OPTIONS=--release` in a clean clone of
+e0701a4 rebuilt layout run 23 byte for byte and gave **SIGNOFF PASS** with 32 checks (sign-off 14,
+[runs/signoff_14_release.rst](runs/signoff_14_release.rst)): timing in both modes at every corner, DRC, LVS, IR,
+power, bench, coverage, gatesim, mutants (28 of 30 caught in all, 17 of 20 in control), all 62 faults, goals and
+the record, whose figures sign-off 12, a whole run with `--record` on the same layout
+([runs/signoff_12_record.rst](runs/signoff_12_record.rst)), wrote. The same command in the working tree at
+9da1ce4, before the selection run's last-boundary sweep on both ports and its fault, also gave SIGNOFF PASS
+(sign-off 13, [runs/signoff_13_release.rst](runs/signoff_13_release.rst)). Sign-off 12 itself ended in SIGNOFF
+FAIL on one fault entry whose expected words named layout run 22's chain length, since corrected. The commits
+after e0701a4 add records only.
 
 The mends, each with a case of the bench's new selection run (or of the errors and resets runs) that failed on
 release 1.1 and passes now:
@@ -52,7 +54,7 @@ What stays open:
   its 6.9 mm2 goal. The target and floorplan checks pass on this listed miss only.
 * The planted fault `short_piece_rereads` is outside sign-off's faults list, because it is caught only by the
   gate latency assertion, which stops the simulator. `boundary_at_two_bytes` is now caught by the selection run's
-  last-boundary sweep on both ports and is in the list (commit faf6257, after sign-off 13).
+  last-boundary sweep on both ports and is in the list (commit faf6257, signed off by sign-off 14).
 * A frame already taken when the time of day steps forward can still cross its gate's close.
 * The rest of [signoff/pending](signoff/pending), each with its reason, and the release notes' open items.
 
@@ -79,7 +81,7 @@ keep-ready path.
 
 | Target (specification) | Measured on layout run 23 | Where from |
 |---|---|---|
-| Clock 117.5 MHz (8.51 ns), func and shift, slow, typical and fast corners, 5% OCV | setup and hold met in both modes at every corner, worst setup +0.057 ns (slow, RGMII txd_b), worst hold +0.078 ns (slow, txd_a) | sign-offs 12 and 13, slack |
+| Clock 117.5 MHz (8.51 ns), func and shift, slow, typical and fast corners, 5% OCV | setup and hold met in both modes at every corner, worst setup +0.057 ns (slow, RGMII txd_b), worst hold +0.078 ns (slow, txd_a) | sign-offs 12 to 14, slack |
 | Placed WNS within 5% of the period (-0.43 ns), slow corner, func | -0.087 ns | layout run 23, place report |
 | RGMII transmit lanes within ±0.3 ns of TXC at both corners | -209 to +134 ps slow, -83 to +60 ps fast (window -250 to +150 ps, with the common-path credit) | layout run 23, our lane check; views/rgmii_lanes.rst |
 | RGMII receive lanes captured with positive setup and hold at both corners | at least +537 ps setup and +515 ps hold | layout run 23, our lane check |
@@ -93,15 +95,15 @@ keep-ready path.
 | Scan capture timing (test_mode 1, scan_en 0, 40 ns) | worst setup +4.038 ns (slow), worst hold +0.086 ns (fast) | layout run 23, our capture check |
 | SRAM read and input hold (review finding R19) | read at least +0.807 ns slow, input hold at least +0.187 ns fast, SRAM clocks 0.071 to 0.208 ns ahead of the register mean | layout run 23, SRAM slack report |
 | Clock gate enables timed at every corner in both modes | worst setup +0.856 ns (slow, func), worst hold +0.252 ns (fast), 1,262 gates | layout run 23, `make report-gate-enables` |
-| Clocks: built trees, slew, registers at ports near their mean (sign-off clocks), both modes | pass | sign-offs 12 and 13, clocks and electrical |
+| Clocks: built trees, slew, registers at ports near their mean (sign-off clocks), both modes | pass | sign-offs 12 to 14, clocks and electrical |
 | Utilization 56% (the rule that sized the core) | **missed**: 59.3% routed (56.6% placed) in release 1.0's core, listed in [signoff/pending](signoff/pending) | layout run 23, our target check |
-| Static IR drop ≤ 3% per rail, func workload | 0.085% (1.02 mV), fed where an assumed chip TopMetal2 grid of 200 um pitch crosses the TopMetal1 straps | sign-offs 12 and 13, ir |
+| Static IR drop ≤ 3% per rail, func workload | 0.085% (1.02 mV), fed where an assumed chip TopMetal2 grid of 200 um pitch crosses the TopMetal1 straps | sign-offs 12 to 14, ir |
 | Static IR drop ≤ 3% per rail and power, shift workload | 54.5 mW over 1,000 shift cycles at 25 MHz; IR drop 0.043% (0.51 mV) | make signoff-shift-power on layout run 23 |
-| Power (workload run, typical corner), goal at most 68 mW | 56.09 mW (51.43 mW at release 1.1) | sign-offs 12 and 13, power and goals |
-| DRC (no waiver) and LVS | pass (main rules; density and extra rules not run) | sign-offs 12 and 13, drc, lvs |
-| Line rate on both ports both ways (FIGURE line_rate_pct 100) | 100 in the workload run (goal passes) | sign-offs 12 and 13, bench and goals |
-| Cells about 95,000 (planned size; sign-off ceiling 190,000) | 99,957 logic cells in the synthesized netlist, 26,957 registers | synthesis; sign-offs 12 and 13, size |
-| Die area at most 6.9 mm2 (goal) | 6.75 mm2 (3,068.16 x 2,199.96 um, release 1.0's outline) | sign-offs 12 and 13, goals |
+| Power (workload run, typical corner), goal at most 68 mW | 56.09 mW (51.43 mW at release 1.1) | sign-offs 12 to 14, power and goals |
+| DRC (no waiver) and LVS | pass (main rules; density and extra rules not run) | sign-offs 12 to 14, drc, lvs |
+| Line rate on both ports both ways (FIGURE line_rate_pct 100) | 100 in the workload run (goal passes) | sign-offs 12 to 14, bench and goals |
+| Cells about 95,000 (planned size; sign-off ceiling 190,000) | 99,957 logic cells in the synthesized netlist, 26,957 registers | synthesis; sign-offs 12 to 14, size |
+| Die area at most 6.9 mm2 (goal) | 6.75 mm2 (3,068.16 x 2,199.96 um, release 1.0's outline) | sign-offs 12 to 14, goals |
 
 The planned size is about 95,000 cells. The first estimate of about 31,000 did not hold for the specified
 function (the registers alone come to about 25,000), and the specification's size was corrected to the
@@ -118,7 +120,7 @@ counts. The die, 3,069 x 2,200 um (6.75 mm2), lies inside the specification's di
 | [doc/interface.rst](doc/interface.rst) | ports, frame formats, register map, ordering and reset behaviour, as verified |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration |
 | [doc/design_review.rst](doc/design_review.rst) | review findings of the plan, their fixes and what covers them |
-| [doc/release_notes.rst](doc/release_notes.rst) | release 1.1 (power by group before and after, what changed and why) and release 1.0: views and their SHA-256 sums, figures at every corner and mode, open items, limitations |
+| [doc/release_notes.rst](doc/release_notes.rst) | release 1.2 (the mends), release 1.1 (power by group before and after, what changed and why) and release 1.0: views and their SHA-256 sums, figures at every corner and mode, open items, limitations |
 | [views/](views/) | the committed hand-off views (LEF, Liberty, SDCs, scan description, lane tables) |
 | [runs/](runs/) | the table of layout and sign-off runs and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | the synthesis, layout, simulation and equivalence tools, their versions and which step each runs |
