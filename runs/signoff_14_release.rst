@@ -52,7 +52,8 @@ beside the clone's folder and passed::
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS tsn_controller: 32 passed; not applicable: frozen, levels
 
-The report is marked as a release. The run ended at 17:41. Its figures equal those of sign-offs 12 and 13 (worst
+The report is marked as a release. The run ended at 17:41, and our own checks after it (``make signoff-own``) all
+passed by 17:44, the target check on its listed utilization miss only. Its figures equal those of sign-offs 12 and 13 (worst
 setup +0.057 ns and hold +0.078 ns, both RGMII transmit lanes at the slow corner; power 56.09 mW; IR drop
 0.085%). The bench's twelve runs took 145 s. Coverage is 98.2% of lines and 94.0% of branches. The mutants
 check caught 28 of 30 in all and 17 of 20 in control, the same survivors as sign-off 13 (8 and 27 in all, 94, 104
