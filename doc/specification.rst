@@ -557,8 +557,9 @@ qci           stream table writes and reads, simultaneous lookups, verdict laten
 timestamps    TX and RX stamps in both contexts, seconds rollover in the wrap cycle, out-of-order classes
 resets        each reset alone and together, at the minimum length, in mid-traffic and in each cycle of a
               crossing transfer, and an access in the first cycle after each reset
-errors        tkeep holes, runts, oversize, CRC and mCRC errors, lost fragments, buffer full, rx_enable 0,
-              receive at line rate with RXC at -100 ppm, pad bytes of short transmit frames
+errors        tkeep holes, runts, oversize, CRC and mCRC errors, lost fragments, an SMD-C of another frame in
+              mid-frame, buffer full, rx_enable 0, receive at line rate with RXC at -100 ppm, pad bytes of short
+              transmit frames
 preempt       verify, hold and release at gate close, class changes with frames queued, reassembly abort
 config        register map: reset values, access types, unmapped addresses, snapshot reads, read and write
               in one cycle, a counter increment moved cycle by cycle past counter_clear
