@@ -705,8 +705,9 @@ Offset Name                     Counts
 0x264  RX_ASSEMBLY_ERRORS       mPackets of the preemptable context that end in neither a valid mCRC nor a valid FCS, an
                                 SMD-C that does not continue the frame in progress (SMD-C of another frame, fragment count
                                 out of order, no frame in progress), and an SMD-S while a frame is unfinished (cf.
-                                aMACMergeFrameAssErrorCount, which leaves out an SMD-C without a frame in progress). The
-                                later SMD-C of a frame already counted are dropped without counting
+                                aMACMergeFrameAssErrorCount, which leaves out an SMD-C without a frame in progress). Until
+                                the next SMD-S, the later SMD-C of the frame whose error was counted (the frame in progress,
+                                or the SMD-C's own frame when none was) are dropped without counting
 0x268  RX_SMD_ERRORS            mPackets with an unknown SMD (cf. aMACMergeFrameSmdErrorCount, which also counts an SMD-C
                                 without a frame in progress)
 0x26C  RX_ASSEMBLY_OK           preemptable frames other than runts whose final fragment ends with a good FCS (cf.

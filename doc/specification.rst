@@ -390,8 +390,9 @@ Receive              SMD-E frames as normal; SMD-S opens the preemptable context
                      assembly error); SMD-C with the expected SMD and fragment count continues it, otherwise it is
                      an assembly error; an mPacket ending in a valid mCRC is non-final, one ending in a valid FCS
                      is final, any other ending is an error. After an error, or an SMD-S taken with rx_enable 0,
-                     the context waits for the next SMD-S and drops the SMD-C of that frame without counting
-                     them; an SMD-C of another frame is one more assembly error
+                     the context waits for the next SMD-S and drops the SMD-C of the frame that was in progress,
+                     or of the SMD-C's own frame when none was, without counting them. An SMD-C of any other
+                     frame during the wait is one more assembly error, and the wait then belongs to its frame
 ==================== ==========================================================================================
 
 Receive path

@@ -135,14 +135,15 @@ class Reassembler:
             self.active, self.waiting, self.data, self.smd, self.expect = True, False, [], smd, 0
             payload = rest
         elif smd in SMD_C:
-            # After an assembly error the rest of that frame is dropped without counting it again. An SMD-C of
-            # another frame has lost its SMD-S, so it counts once and the context waits on its frame instead.
+            # After an assembly error the rest of the counted frame is dropped without counting it again. An SMD-C
+            # of another frame with none in progress has lost its SMD-S, so it counts once and the wait moves to
+            # its frame.
             number = SMD_C.index(smd)
             if self.waiting and number == SMD_S.index(self.smd):
                 return smd
             count = FRAG_COUNT.index(rest[0]) if rest[0] in FRAG_COUNT else None
             if not self.active or number != SMD_S.index(self.smd) or count != self.expect:
-                self._drop_partial(error=True, number=number)
+                self._drop_partial(error=True, number=None if self.active else number)
                 return smd
             self.expect = (self.expect + 1) % 4
             payload = rest[1:]
@@ -474,6 +475,14 @@ def selftest():
     for packet in [bad_first, other[1], other[2]]:
         receiver.receive(packet)
     check("SMD-C of another frame counts once", receiver.errors["assembly"] == 2)
+    long_frame = [rng.randrange(256) for _ in range(600)]
+    packets = fragment(long_frame, [120, 240, 360], frame_count=2)
+    packets[1][6] = SMD_C[3]
+    receiver = Reassembler()
+    for packet in packets:
+        receiver.receive(packet)
+    check("SMD-C of another frame in progress counts once", receiver.frames == [] and
+          receiver.errors["assembly"] == 1)
     try:
         fragment(frame, [30])
         check("short fragment refused", False)

@@ -154,8 +154,8 @@ module mac_merge_rx (
   assign continuation_good = (preempt_state == SUSPENDED) && (packet_number == preempt_number) && packet_frag_valid
                              && (packet_frag_count == preempt_expect);
 
-  // In WAITING an SMD-C with the number of the frame that caused the wait belongs to a frame already counted or
-  // started with rx_enable 0, so it is dropped uncounted. One with another number has lost its own SMD-S.
+  // WAITING is keyed on one frame: the frame whose error was counted (or that started with rx_enable 0). An SMD-C
+  // with its number is dropped uncounted; one with another number has lost its own SMD-S.
   assign continuation_rest = (preempt_state == WAITING) && (packet_number == preempt_number);
 
   assign word_complete = data_valid && accept && (partial_count[packet_context] == 2'd3);
@@ -347,12 +347,15 @@ module mac_merge_rx (
               preempt_expect <= preempt_expect + 1'b1;
               accept <= 1'b1;
             end else if (!continuation_rest) begin
-              // lost fragment, wrong SMD-C or no SMD-S: drop the partial frame, wait for the next SMD-S
+              // lost fragment, wrong SMD-C or no SMD-S: drop the partial frame, wait for the next SMD-S. The wait
+              // stays keyed on a frame in progress, which is the one counted; with none, on this SMD-C's frame.
               rx_assembly_error_event <= 1'b1;
               rx_frame_abort <= preempt_state == SUSPENDED;
               rx_word_context <= 1'b1;
               preempt_state <= WAITING;
-              preempt_number <= packet_number;
+              if (preempt_state == IDLE || preempt_state == WAITING) begin
+                preempt_number <= packet_number;
+              end
             end
           end
 

@@ -324,6 +324,10 @@ patch = "tests/cases/faults/assembly_error_per_smd_c.patch"
 fails = "bench:run/test=errors"
 
 [[fault]]
+patch = "tests/cases/faults/wait_keyed_on_other_smd_c.patch"
+fails = "bench:run/test=errors"
+
+[[fault]]
 patch = "tests/cases/faults/rx_reset_leaves_wait_idle.patch"
 fails = "bench:run/test=resets"
 
