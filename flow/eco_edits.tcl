@@ -137,11 +137,11 @@ dict for {name buffer} $sram_buffers {
   unset_dont_touch [get_cells [$buffer getName]]
   while {$early > [lindex $sram_clock_advance 1] + $eco_tap_tolerance
          && [regexp {^sg13g2_buf_(\d+)$} [[$buffer getMaster] getName] -> drive] && $drive > 2} {
-    set before [[$buffer getMaster] getName]
+    set previous [[$buffer getMaster] getName]
     $buffer swapMaster [$db findMaster sg13g2_buf_[expr {$drive / 2}]]
     set later [expr {$register_latency - [mean_arrival [macro_clock_pins $name]]}]
     if {[slowest_sink $buffer] > $eco_sram_clock_slew || $later < [lindex $sram_clock_advance 0]} {
-      $buffer swapMaster [$db findMaster $before]
+      $buffer swapMaster [$db findMaster $previous]
       break
     }
     set early $later
