@@ -128,9 +128,12 @@ proc clock_path_buffers {pin} {
   return $found
 }
 
-proc latest_pin {pins} {
+proc latest_pin {pins skipped} {
   set latest {}
   foreach pin $pins {
+    if {[dict exists $skipped [get_full_name $pin]]} {
+      continue
+    }
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival ne "" && abs($arrival) < 1e6 && ($latest eq {} || $arrival > [lindex $latest 0])} {
       set latest [list $arrival $pin]
@@ -139,11 +142,18 @@ proc latest_pin {pins} {
   return $latest
 }
 
+# Pins of a leaf whose path has no buffer left to strengthen are passed
+# over, and the next latest pin is taken.
 set tried_buffers {}
+set given_up [dict create]
 for {set round 0} {$round < $late_clock_rounds} {incr round} {
-  lassign [latest_pin $core_clock_pins] latest pin
+  lassign [latest_pin $core_clock_pins $given_up] latest pin
+  if {$latest eq {}} {
+    break
+  }
   set mean [mean_arrival $core_clock_pins]
   if {$latest - $mean <= $late_clock_spread} {
+    puts [format "late clock: latest %s at %.3f ns (mean %.3f ns)" [get_full_name $pin] $latest $mean]
     break
   }
   set improved 0
@@ -166,7 +176,9 @@ for {set round 0} {$round < $late_clock_rounds} {incr round} {
   }
   if {!$improved} {
     puts [format "late clock: %s stays at %.3f ns (mean %.3f ns)" [get_full_name $pin] $latest $mean]
-    break
+    foreach sink [get_pins -of_objects [get_nets -of_objects $pin]] {
+      dict set given_up [get_full_name $sink] 1
+    }
   }
 }
 repair_design -slew_margin $repair_margin_pct -cap_margin $repair_margin_pct
