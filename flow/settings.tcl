@@ -246,11 +246,11 @@ set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.0 Metal5 0.05}
 set repair_margin_pct 5
 
 # Most that the latest clk_core register clock pin may lie past the
-# registers' mean on global routes, at the slow corner. The estimates spread
-# the gated branches about twice as far as extraction does (0.76 against
-# 0.36 ns on the release layout), so in practice every swap that helps is
-# made.
-set late_clock_spread 0.30
+# registers' mean on global routes, at the slow corner. On the latest
+# branch the estimates and extraction agree to about 10 ps (0.239 against
+# 0.247 ns), and with the registers' mean near 2.5 ns extracted this keeps
+# the latest pin about 50 ps inside the 2.7 ns insertion target.
+set late_clock_spread 0.15
 set late_clock_rounds 40
 
 set antenna_cell sg13g2_antennanp
@@ -268,8 +268,11 @@ set eco_setup_margin 0.03
 set eco_hold_margin 0.05
 set eco_clock_slew 0.18
 # SRAM clock pins, at the slow corner: the macros allow 0.595 ns there and
-# 0.476 ns at the typical corner
-set eco_sram_clock_slew 0.45
+# 0.476 ns at the typical corner. The macros' hold times grow with the clock
+# slew (1.10 ns at an address pin at 0.44 ns), and at that slew the round's
+# hold repair put ten delay cells on one macro's inputs that then missed
+# setup by 0.5 ns once routed, so the round aims well under the limit.
+set eco_sram_clock_slew 0.30
 set eco_tap_tolerance 0.05
 set eco_tap_reach 200.0
 # The kit's Liberty fanout limit, which a tap must leave room for
