@@ -44,24 +44,24 @@ set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports {txd_a[*] tx_ctl_a txc_a txd_b[*] tx_ctl_b txc_b}]
 
 # Host streams on clk_core
-# Reference register u_port_a.u_mac_merge_rx.rx_timestamp[0]$_DFF_PN0_/CLK: early 0.8400 ns, late 0.9634 ns
+# Reference register u_port_a.u_counters.g_value[1].stored[10]$_DFF_PN0_/CLK: early 0.8407 ns, late 0.9659 ns
 set host_inputs [get_ports -filter "direction == input" {s_axis_tx_* m_axis_rx_*}]
 set host_outputs [get_ports -filter "direction == output" {s_axis_tx_* m_axis_rx_*}]
-set_input_delay -clock clk_core -max 4.3634 $host_inputs
-set_input_delay -clock clk_core -min 0.8400 $host_inputs
-set_output_delay -clock clk_core -max 2.5600 $host_outputs
-set_output_delay -clock clk_core -min -0.9634 $host_outputs
+set_input_delay -clock clk_core -max 4.3659 $host_inputs
+set_input_delay -clock clk_core -min 0.8407 $host_inputs
+set_output_delay -clock clk_core -max 2.5593 $host_outputs
+set_output_delay -clock clk_core -min -0.9659 $host_outputs
 
 # AXI4-Lite and interrupt on clk_bus
-# Reference register u_axil_slave.s_axil_rdata[19]$_DFFE_PN0P_/CLK: early 0.9240 ns, late 1.0458 ns
+# Reference register u_axil_slave.request_strobe[1]$_DFFE_PN0P_/CLK: early 0.9489 ns, late 1.0745 ns
 set axil_inputs [get_ports -filter "direction == input" s_axil_*]
 set axil_outputs [get_ports -filter "direction == output" s_axil_*]
-set_input_delay -clock clk_bus -max 10.4458 $axil_inputs
-set_input_delay -clock clk_bus -min 0.9240 $axil_inputs
-set_output_delay -clock clk_bus -max 8.4760 $axil_outputs
-set_output_delay -clock clk_bus -min -1.0458 $axil_outputs
-set_output_delay -clock clk_bus -max 7.5860 [get_ports irq]
-set_output_delay -clock clk_bus -min -1.0458 [get_ports irq]
+set_input_delay -clock clk_bus -max 10.4745 $axil_inputs
+set_input_delay -clock clk_bus -min 0.9489 $axil_inputs
+set_output_delay -clock clk_bus -max 8.4511 $axil_outputs
+set_output_delay -clock clk_bus -min -1.0745 $axil_outputs
+set_output_delay -clock clk_bus -max 7.5611 [get_ports irq]
+set_output_delay -clock clk_bus -min -1.0745 [get_ports irq]
 
 # RGMII transmit against the forwarded clock
 # Every lane must change within 0.3 ns of the TXC edge at the pins, on both edges. The window is [0.3, -0.3] against
@@ -72,14 +72,14 @@ set_output_delay -clock clk_bus -min -1.0458 [get_ports irq]
 # TXC edge and corner, so that the model's slack equals the block's.
 set tx_lanes_a [get_ports {txd_a[*] tx_ctl_a}]
 set tx_lanes_b [get_ports {txd_b[*] tx_ctl_b}]
-set_output_delay -clock txc_a -max -0.3617 [get_ports {txd_a[0] txd_a[1] txd_a[2] txd_a[3] tx_ctl_a}]
-set_output_delay -clock txc_a -min 0.3617 [get_ports {txd_a[0] txd_a[1] txd_a[2] txd_a[3] tx_ctl_a}]
-set_output_delay -clock txc_a -clock_fall -add_delay -max -0.3623 [get_ports {txd_a[0] txd_a[1] txd_a[2] txd_a[3] tx_ctl_a}]
-set_output_delay -clock txc_a -clock_fall -add_delay -min 0.3623 [get_ports {txd_a[0] txd_a[1] txd_a[2] txd_a[3] tx_ctl_a}]
-set_output_delay -clock txc_b -max -0.3618 [get_ports {txd_b[0] txd_b[1] txd_b[2] txd_b[3] tx_ctl_b}]
-set_output_delay -clock txc_b -min 0.3618 [get_ports {txd_b[0] txd_b[1] txd_b[2] txd_b[3] tx_ctl_b}]
-set_output_delay -clock txc_b -clock_fall -add_delay -max -0.3625 [get_ports {txd_b[0] txd_b[1] txd_b[2] txd_b[3] tx_ctl_b}]
-set_output_delay -clock txc_b -clock_fall -add_delay -min 0.3625 [get_ports {txd_b[0] txd_b[1] txd_b[2] txd_b[3] tx_ctl_b}]
+set_output_delay -clock txc_a -max -0.3633 [get_ports {txd_a[0] txd_a[1] txd_a[2] txd_a[3] tx_ctl_a}]
+set_output_delay -clock txc_a -min 0.3633 [get_ports {txd_a[0] txd_a[1] txd_a[2] txd_a[3] tx_ctl_a}]
+set_output_delay -clock txc_a -clock_fall -add_delay -max -0.3642 [get_ports {txd_a[0] txd_a[1] txd_a[2] txd_a[3] tx_ctl_a}]
+set_output_delay -clock txc_a -clock_fall -add_delay -min 0.3642 [get_ports {txd_a[0] txd_a[1] txd_a[2] txd_a[3] tx_ctl_a}]
+set_output_delay -clock txc_b -max -0.3634 [get_ports {txd_b[0] txd_b[1] txd_b[2] txd_b[3] tx_ctl_b}]
+set_output_delay -clock txc_b -min 0.3634 [get_ports {txd_b[0] txd_b[1] txd_b[2] txd_b[3] tx_ctl_b}]
+set_output_delay -clock txc_b -clock_fall -add_delay -max -0.3642 [get_ports {txd_b[0] txd_b[1] txd_b[2] txd_b[3] tx_ctl_b}]
+set_output_delay -clock txc_b -clock_fall -add_delay -min 0.3642 [get_ports {txd_b[0] txd_b[1] txd_b[2] txd_b[3] tx_ctl_b}]
 
 # Edge-aligned lanes: the rising half is checked against the TXC rise of the same clk_tx rise, not the next one.
 set_multicycle_path 0 -setup -rise_from [get_clocks clk_tx] -rise_to [get_clocks txc_a]

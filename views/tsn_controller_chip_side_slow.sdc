@@ -44,24 +44,24 @@ set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports {txd_a[*] tx_ctl_a txc_a txd_b[*] tx_ctl_b txc_b}]
 
 # Host streams on clk_core
-# Reference register u_port_a.u_mac_merge_tx.words[1][3][11]$_DFF_PN0_/CLK: early 2.1745 ns, late 2.4645 ns
+# Reference register u_port_a.u_gate_control.end_ns_sum[22]$_DFF_PN0_/CLK: early 2.1667 ns, late 2.4551 ns
 set host_inputs [get_ports -filter "direction == input" {s_axis_tx_* m_axis_rx_*}]
 set host_outputs [get_ports -filter "direction == output" {s_axis_tx_* m_axis_rx_*}]
-set_input_delay -clock clk_core -max 5.8645 $host_inputs
-set_input_delay -clock clk_core -min 2.1745 $host_inputs
-set_output_delay -clock clk_core -max 1.2255 $host_outputs
-set_output_delay -clock clk_core -min -2.4645 $host_outputs
+set_input_delay -clock clk_core -max 5.8551 $host_inputs
+set_input_delay -clock clk_core -min 2.1667 $host_inputs
+set_output_delay -clock clk_core -max 1.2333 $host_outputs
+set_output_delay -clock clk_core -min -2.4551 $host_outputs
 
 # AXI4-Lite and interrupt on clk_bus
-# Reference register u_axil_slave.request_write_data[14]$_DFFE_PN0P_/CLK: early 2.2653 ns, late 2.5465 ns
+# Reference register u_axil_slave.request_strobe[1]$_DFFE_PN0P_/CLK: early 2.3247 ns, late 2.6143 ns
 set axil_inputs [get_ports -filter "direction == input" s_axil_*]
 set axil_outputs [get_ports -filter "direction == output" s_axil_*]
-set_input_delay -clock clk_bus -max 11.9465 $axil_inputs
-set_input_delay -clock clk_bus -min 2.2653 $axil_inputs
-set_output_delay -clock clk_bus -max 7.1347 $axil_outputs
-set_output_delay -clock clk_bus -min -2.5465 $axil_outputs
-set_output_delay -clock clk_bus -max 6.2447 [get_ports irq]
-set_output_delay -clock clk_bus -min -2.5465 [get_ports irq]
+set_input_delay -clock clk_bus -max 12.0143 $axil_inputs
+set_input_delay -clock clk_bus -min 2.3247 $axil_inputs
+set_output_delay -clock clk_bus -max 7.0753 $axil_outputs
+set_output_delay -clock clk_bus -min -2.6143 $axil_outputs
+set_output_delay -clock clk_bus -max 6.1853 [get_ports irq]
+set_output_delay -clock clk_bus -min -2.6143 [get_ports irq]
 
 # RGMII transmit against the forwarded clock
 # Every lane must change within 0.3 ns of the TXC edge at the pins, on both edges. The window is [0.3, -0.3] against
@@ -72,14 +72,14 @@ set_output_delay -clock clk_bus -min -2.5465 [get_ports irq]
 # TXC edge and corner, so that the model's slack equals the block's.
 set tx_lanes_a [get_ports {txd_a[*] tx_ctl_a}]
 set tx_lanes_b [get_ports {txd_b[*] tx_ctl_b}]
-set_output_delay -clock txc_a -max -0.4431 [get_ports {txd_a[0] txd_a[1] txd_a[2] txd_a[3] tx_ctl_a}]
-set_output_delay -clock txc_a -min 0.4431 [get_ports {txd_a[0] txd_a[1] txd_a[2] txd_a[3] tx_ctl_a}]
-set_output_delay -clock txc_a -clock_fall -add_delay -max -0.4409 [get_ports {txd_a[0] txd_a[1] txd_a[2] txd_a[3] tx_ctl_a}]
-set_output_delay -clock txc_a -clock_fall -add_delay -min 0.4409 [get_ports {txd_a[0] txd_a[1] txd_a[2] txd_a[3] tx_ctl_a}]
-set_output_delay -clock txc_b -max -0.4422 [get_ports {txd_b[0] txd_b[1] txd_b[2] txd_b[3] tx_ctl_b}]
-set_output_delay -clock txc_b -min 0.4422 [get_ports {txd_b[0] txd_b[1] txd_b[2] txd_b[3] tx_ctl_b}]
-set_output_delay -clock txc_b -clock_fall -add_delay -max -0.4402 [get_ports {txd_b[0] txd_b[1] txd_b[2] txd_b[3] tx_ctl_b}]
-set_output_delay -clock txc_b -clock_fall -add_delay -min 0.4402 [get_ports {txd_b[0] txd_b[1] txd_b[2] txd_b[3] tx_ctl_b}]
+set_output_delay -clock txc_a -max -0.4466 [get_ports {txd_a[0] txd_a[1] txd_a[2] txd_a[3] tx_ctl_a}]
+set_output_delay -clock txc_a -min 0.4466 [get_ports {txd_a[0] txd_a[1] txd_a[2] txd_a[3] tx_ctl_a}]
+set_output_delay -clock txc_a -clock_fall -add_delay -max -0.4447 [get_ports {txd_a[0] txd_a[1] txd_a[2] txd_a[3] tx_ctl_a}]
+set_output_delay -clock txc_a -clock_fall -add_delay -min 0.4447 [get_ports {txd_a[0] txd_a[1] txd_a[2] txd_a[3] tx_ctl_a}]
+set_output_delay -clock txc_b -max -0.4466 [get_ports {txd_b[0] txd_b[1] txd_b[2] txd_b[3] tx_ctl_b}]
+set_output_delay -clock txc_b -min 0.4466 [get_ports {txd_b[0] txd_b[1] txd_b[2] txd_b[3] tx_ctl_b}]
+set_output_delay -clock txc_b -clock_fall -add_delay -max -0.4447 [get_ports {txd_b[0] txd_b[1] txd_b[2] txd_b[3] tx_ctl_b}]
+set_output_delay -clock txc_b -clock_fall -add_delay -min 0.4447 [get_ports {txd_b[0] txd_b[1] txd_b[2] txd_b[3] tx_ctl_b}]
 
 # Edge-aligned lanes: the rising half is checked against the TXC rise of the same clk_tx rise, not the next one.
 set_multicycle_path 0 -setup -rise_from [get_clocks clk_tx] -rise_to [get_clocks txc_a]

@@ -50,20 +50,20 @@ set_max_fanout 8 [current_design]
 # Host streams on clk_core
 set host_inputs [get_ports -filter "direction == input" {s_axis_tx_* m_axis_rx_*}]
 set host_outputs [get_ports -filter "direction == output" {s_axis_tx_* m_axis_rx_*}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_port_a.u_mac_merge_rx.rx_timestamp[0]$_DFF_PN0_/CLK}] -max 3.4 $host_inputs
-set_input_delay -clock clk_core -reference_pin [get_pins {u_port_a.u_mac_merge_rx.rx_timestamp[0]$_DFF_PN0_/CLK}] -min 0.0 $host_inputs
-set_output_delay -clock clk_core -reference_pin [get_pins {u_port_a.u_mac_merge_rx.rx_timestamp[0]$_DFF_PN0_/CLK}] -max 3.4 $host_outputs
-set_output_delay -clock clk_core -reference_pin [get_pins {u_port_a.u_mac_merge_rx.rx_timestamp[0]$_DFF_PN0_/CLK}] -min 0.0 $host_outputs
+set_input_delay -clock clk_core -reference_pin [get_pins {u_port_a.u_counters.g_value[1].stored[10]$_DFF_PN0_/CLK}] -max 3.4 $host_inputs
+set_input_delay -clock clk_core -reference_pin [get_pins {u_port_a.u_counters.g_value[1].stored[10]$_DFF_PN0_/CLK}] -min 0.0 $host_inputs
+set_output_delay -clock clk_core -reference_pin [get_pins {u_port_a.u_counters.g_value[1].stored[10]$_DFF_PN0_/CLK}] -max 3.4 $host_outputs
+set_output_delay -clock clk_core -reference_pin [get_pins {u_port_a.u_counters.g_value[1].stored[10]$_DFF_PN0_/CLK}] -min 0.0 $host_outputs
 
 # AXI4-Lite and interrupt on clk_bus
 set axil_inputs [get_ports -filter "direction == input" s_axil_*]
 set axil_outputs [get_ports -filter "direction == output" s_axil_*]
-set_input_delay -clock clk_bus -reference_pin [get_pins {u_axil_slave.s_axil_rdata[19]$_DFFE_PN0P_/CLK}] -max 9.4 $axil_inputs
-set_input_delay -clock clk_bus -reference_pin [get_pins {u_axil_slave.s_axil_rdata[19]$_DFFE_PN0P_/CLK}] -min 0.0 $axil_inputs
-set_output_delay -clock clk_bus -reference_pin [get_pins {u_axil_slave.s_axil_rdata[19]$_DFFE_PN0P_/CLK}] -max 9.4 $axil_outputs
-set_output_delay -clock clk_bus -reference_pin [get_pins {u_axil_slave.s_axil_rdata[19]$_DFFE_PN0P_/CLK}] -min 0.0 $axil_outputs
-set_output_delay -clock clk_bus -reference_pin [get_pins {u_axil_slave.s_axil_rdata[19]$_DFFE_PN0P_/CLK}] -max 8.51 [get_ports irq]
-set_output_delay -clock clk_bus -reference_pin [get_pins {u_axil_slave.s_axil_rdata[19]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports irq]
+set_input_delay -clock clk_bus -reference_pin [get_pins {u_axil_slave.request_strobe[1]$_DFFE_PN0P_/CLK}] -max 9.4 $axil_inputs
+set_input_delay -clock clk_bus -reference_pin [get_pins {u_axil_slave.request_strobe[1]$_DFFE_PN0P_/CLK}] -min 0.0 $axil_inputs
+set_output_delay -clock clk_bus -reference_pin [get_pins {u_axil_slave.request_strobe[1]$_DFFE_PN0P_/CLK}] -max 9.4 $axil_outputs
+set_output_delay -clock clk_bus -reference_pin [get_pins {u_axil_slave.request_strobe[1]$_DFFE_PN0P_/CLK}] -min 0.0 $axil_outputs
+set_output_delay -clock clk_bus -reference_pin [get_pins {u_axil_slave.request_strobe[1]$_DFFE_PN0P_/CLK}] -max 8.51 [get_ports irq]
+set_output_delay -clock clk_bus -reference_pin [get_pins {u_axil_slave.request_strobe[1]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports irq]
 
 # RGMII transmit against the forwarded clock
 # Every lane must change within 0.3 ns of the TXC edge at the pins, on both edges. The window is [0.3, -0.3] against
@@ -127,10 +127,10 @@ set_false_path -hold -from $reset_ports
 # scan_clk idles here behind the clock muxes. The chains' ends take the core budget, and a chain that begins or ends
 # in another domain is covered by the crossing bounds below.
 set test_inputs [get_ports {scan_clk scan_in[*]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_port_a.u_mac_merge_rx.rx_timestamp[0]$_DFF_PN0_/CLK}] -max 4.255 $test_inputs
-set_input_delay -clock clk_core -reference_pin [get_pins {u_port_a.u_mac_merge_rx.rx_timestamp[0]$_DFF_PN0_/CLK}] -min 0.0 $test_inputs
-set_output_delay -clock clk_core -reference_pin [get_pins {u_port_a.u_mac_merge_rx.rx_timestamp[0]$_DFF_PN0_/CLK}] -max 4.255 [get_ports {scan_out[*]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_port_a.u_mac_merge_rx.rx_timestamp[0]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_port_a.u_counters.g_value[1].stored[10]$_DFF_PN0_/CLK}] -max 4.255 $test_inputs
+set_input_delay -clock clk_core -reference_pin [get_pins {u_port_a.u_counters.g_value[1].stored[10]$_DFF_PN0_/CLK}] -min 0.0 $test_inputs
+set_output_delay -clock clk_core -reference_pin [get_pins {u_port_a.u_counters.g_value[1].stored[10]$_DFF_PN0_/CLK}] -max 4.255 [get_ports {scan_out[*]}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_port_a.u_counters.g_value[1].stored[10]$_DFF_PN0_/CLK}] -min 0.0 [get_ports {scan_out[*]}]
 
 # Crossings
 # clk_tx, rxc_a and rxc_b are asynchronous to the core. Each crossing goes through a synchronizer or a Gray-coded

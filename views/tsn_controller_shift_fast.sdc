@@ -31,10 +31,10 @@ set_max_fanout 8 [current_design]
 set resets [get_ports {rst_core_n rst_bus_n rst_tx_n rst_rxa_n rst_rxb_n}]
 # The functional clock ports idle here and take the same budget as any other input.
 set inputs [delete_from_list [all_inputs] [concat [get_ports scan_clk] $resets]]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_port_a.u_mac_merge_tx.words[1][0][0]$_DFF_PN0_/CLK}] -max 20.0 $inputs
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_port_a.u_mac_merge_tx.words[1][0][0]$_DFF_PN0_/CLK}] -min 0.0 $inputs
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_port_a.u_mac_merge_tx.words[1][0][0]$_DFF_PN0_/CLK}] -max 20.0 [all_outputs]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_port_a.u_mac_merge_tx.words[1][0][0]$_DFF_PN0_/CLK}] -min 0.0 [all_outputs]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_stream_filter.g_meter[8].committed_bucket[12]$_DFF_PN0_/CLK}] -max 20.0 $inputs
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_stream_filter.g_meter[8].committed_bucket[12]$_DFF_PN0_/CLK}] -min 0.0 $inputs
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_stream_filter.g_meter[8].committed_bucket[12]$_DFF_PN0_/CLK}] -max 20.0 [all_outputs]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_stream_filter.g_meter[8].committed_bucket[12]$_DFF_PN0_/CLK}] -min 0.0 [all_outputs]
 
 # RGMII lanes
 # In shift every register takes its scan input, so the lanes carry no test data. The budget refers to the rising
