@@ -4,8 +4,8 @@ tsn_controller integration notes
 ``tsn_controller`` is delivered as one flat hard block with GDS, LEF, a
 Liberty model that carries the RGMII port timing, the netlist, SPEF, an SDC
 for each mode and corner, and the chip's SDC around the model. The views are
-those of the ECO round (stage 6_eco) of layout run 23, which carries the RTL
-with the transmission selection, gate control and receive mends. Its outline,
+those of the ECO round (stage 6_eco) of layout run 24, which carries the RTL
+of release 1.3. Its outline,
 pins and supply straps are those of release 1.0 (layout run 20, ``make
 check-outline``), so a chip floorplanned for release 1.0 or 1.1 takes it
 unchanged. This note lists what the chip must provide around the block. Port
@@ -47,7 +47,7 @@ rxc_b     PHY B, 25 MHz ±100 ppm         asynchronous to every other clock
 scan_clk  tester, 25 MHz                 shift and capture only
 ========= ============================== ===============================================================
 
-The insertion delays inside the block, measured on layout run 23 at both
+The insertion delays inside the block, measured on layout run 24 at both
 corners, are the following. The port constraints of the host streams and the
 AXI4-Lite port place the chip's registers at the arrival of one block register
 on the same clock, the one nearest the mean of them all (see Constraints of
@@ -61,13 +61,13 @@ between their edges at the ports therefore moves the bus to core and core to
 bus paths directly. The chip must deliver every clk_bus rising edge within
 0.1 ns of the matching clk_core rising edge at the block's ports. The block
 was timed with exactly that offset in both directions, and the margins given
-under the table above (our flat timing of layout run 23) are what remains
+under the table above (our flat timing of layout run 24) are what remains
 after it. The divider should sit close to the north edge, with both
 nets balanced to the ports.
 
 TXC of both ports is forwarded from clk_tx inside the block. Its duty cycle at
 the port is 49.5 to 50.9% at the slow corner and 49.8 to 50.4% at the fast
-corner (layout run 23, our target check).
+corner (layout run 24, our target check).
 
 RGMII timing
 ------------
@@ -84,10 +84,10 @@ the block, at its pins  ±300 ps      the block's own timing, in every view
 pad ring and package    200 ps       the chip, which must keep every lane within this share
 ======================= ============ ==========================================================
 
-On layout run 23 every transmit lane changes between -209 and +134 ps of its
+On layout run 24 every transmit lane changes between -211 and +125 ps of its
 TXC edge at the slow corner, inside a window of -250 to +150 ps that is ±300
 ps less the clock uncertainty of the constraints. The receive capture flops
-keep at least +537 ps of setup and +515 ps of hold at both corners. Both
+keep at least +600 ps of setup and +524 ps of hold at both corners. Both
 results come from our lane check (``make check-lanes``). The per-lane tables
 are the committed view views/rgmii_lanes.rst.
 
@@ -112,8 +112,8 @@ differs between corners, so each corner has its own file.
 
 Sign-off picks the reference register with its parasitics read and ours is
 picked before them, so sign-off's can lie elsewhere in the spread of
-arrivals. On layout run 23 the largest difference between the two is
-22.9 ps (clk_core at the slow corner, early arrivals) (``make report-reference-spread``, which times both pins with
+arrivals. On layout run 24 the largest difference between the two is
+20.9 ps (clk_core at the typical corner, late arrivals) (``make report-reference-spread``, which times both pins with
 sign-off's own parasitics and fails where the views' 70 ps input margin does
 not cover the difference). The views count from ours, and our flat timing
 under them keeps positive slack at every port (below).
@@ -121,7 +121,7 @@ under them keeps positive slack at every port (below).
 ``make check-view-constraints`` reads each mode's file of each corner alone on
 the views' netlist, in a timer session that sources nothing else, and compares
 the constraints that the timer writes back with those that it writes from the
-project's own constraints in the session that made the pick. On layout run 23
+project's own constraints in the session that made the pick. On layout run 24
 all six files are equal to them, line for line (948 written lines in each
 functional file, 866 in each shift file). The check also fails on any file of
 the views, the chip-side ones included, that sources a file or needs sign-off's
@@ -161,8 +161,8 @@ lane's window against the model's TXC edge by exactly the credit of that lane,
 edge and corner. At the slow corner, for example, the lanes of port A's
 rising TXC edge have an output delay of -0.4431 ns for setup and +0.4431 ns
 for hold in place of the window's -0.3 and +0.3 ns. By the model the transmit
-lanes then keep the slack of the per-lane tables, at least +15 ps of setup
-and +39 ps of hold at the slow corner and +89 ps and +165 ps at the fast
+lanes then keep the slack of the per-lane tables, at least +26 ps of setup
+and +39 ps of hold at the slow corner and +94 ps and +166 ps at the fast
 corner. The credit is what the derates of 0.95 and 1.05 above make of the shared path, so the
 widening holds for those derates. A chip that derates the model's arcs
 otherwise must scale it with the spread between its early and late derates
@@ -172,8 +172,8 @@ otherwise must scale it with the spread between its early and late derates
 chip-side constraints of that corner, as they are delivered, and compares
 every transmit lane's setup and hold slack at each TXC edge and every receive
 lane's setup and hold slack with the flat per-lane tables, within 5 ps or 1%,
-with nothing added or taken off. On layout run 23 all 160 figures agree, and
-the transmit lanes read 0.1 to 2.1 ps less by the model than in the tables. A
+with nothing added or taken off. On layout run 24 all 160 figures agree, and
+the transmit lanes read 0.2 to 1.5 ps less by the model than in the tables. A
 model with one lane's arcs moved by 20 ps fails the check, and so do
 chip-side constraints that keep the bare window of ±0.3 ns (faults
 ``model_lane_arc`` and ``chip_side_without_credit``).
@@ -191,11 +191,11 @@ driver into each pin as one lumped capacitance, which overstates the delay into
 a long port net. On layout run 20 s_axis_tx_tuser[0] (0.20 pF) then read
 41 ps better than flat at hold. Each hold check is therefore raised by the
 delay that the specified port driver (sg13g2_buf_4) adds for the pin's
-capacitance, so in all the hold checks of layout run 23's slow model rise by
-6 to 148 ps, and every input check by another 70 ps for sign-off's reference
+capacitance, so in all the hold checks of layout run 24's slow model rise by
+6 to 71 ps, and every input check by another 70 ps for sign-off's reference
 register (above).
 
-On layout run 23 all 856 port slacks are positive in both views, and the
+On layout run 24 all 856 port slacks are positive in both views, and the
 model never reads better than flat. It reads worse than flat as follows, in
 ps, within the bounds that scripts/checks/model_pessimism.txt lists for this
 layout, so ``make check-model-ports`` passes.
@@ -203,14 +203,14 @@ layout, so ``make check-model-ports`` passes.
 ========= ====== ======= =======
 Group     Check  Slow    Fast
 ========= ====== ======= =======
-host_in   setup  71-89   72-80
-host_in   hold   76-184  74-107
-axil_in   setup  71-80   72-77
-axil_in   hold   77-127  74-89
-host_out  setup  112-162 46-67
-host_out  hold   82-112  35-46
-axil_out  setup  229-249 99-123
-axil_out  hold   225-245 98-122
+host_in   setup  71-74   71-73
+host_in   hold   75-99   73-82
+axil_in   setup  71-77   71-75
+axil_in   hold   76-128  74-90
+host_out  setup  96-125  40-53
+host_out  hold   120-123 51-53
+axil_out  setup  250-278 107-121
+axil_out  hold   248-274 106-119
 ========= ====== ======= =======
 
 At the outputs the flat timing gives credit for the clock path that the
@@ -261,22 +261,22 @@ Each domain's reset leaves its synchronizer through the bypass mux, which sits
 at the centre of the domain's reset pins. From there two delay cells and a
 buffer tree of fanout 8 reach the pins. The delay cells hold the release back
 by about 1.2 ns at the slow corner, which gives removal the same margin that
-recovery has. The figures below are from layout run 23 (func, from the mux
+recovery has. The figures below are from layout run 24 (func, from the mux
 output), and the port adds its own buffers and wire ahead of the mux.
 
 ==========  =====  ======  ======================  ======================  ==============
 Domain      Pins   Levels  Insertion, slow (ns)    Insertion, fast (ns)    Recovery and
                                                                            removal, slow
 ==========  =====  ======  ======================  ======================  ==============
-core        26184  7       2.286 to 3.027          0.937 to 1.228          +4.27, +2.60
-bus         94     5       1.679 to 2.046          0.695 to 0.842          +13.54, +2.25
-tx          134    5       1.822 to 2.179          0.749 to 0.892          +16.37, +2.86
-rxa         243    5       1.623 to 1.897          0.676 to 0.801          +17.19, +2.21
-rxb         243    5       1.571 to 1.955          0.660 to 0.823          +17.16, +2.13
+core        26184  7       2.197 to 3.234          0.903 to 1.286          +3.88, +2.50
+bus         94     5       1.697 to 2.039          0.699 to 0.841          +13.48, +2.37
+tx          134    5       1.973 to 2.593          0.786 to 1.009          +15.97, +2.86
+rxa         243    5       1.604 to 1.954          0.671 to 0.811          +17.06, +2.18
+rxb         243    5       1.613 to 2.039          0.680 to 0.838          +16.93, +2.20
 ==========  =====  ======  ======================  ======================  ==============
 
 In test mode the port drives the tree through the mux, and the longest path
-from a reset port to a reset pin keeps at least 4.46 ns of the 8.51 ns bound
+from a reset port to a reset pin keeps at least 4.16 ns of the 8.51 ns bound
 at the slow corner (the core tree).
 
 Scan and test pins
@@ -299,7 +299,7 @@ rst_rxb_n        in    held high in shift and capture
 
 In shift mode a clock mux at the root of each functional domain selects
 scan_clk, so all eight chains shift at 25 MHz on one clock. The chains of
-layout run 23 hold 3,367 to 3,370 flops each (the layout's scan chain list).
+layout run 24 hold 3,367 to 3,370 flops each (the layout's scan chain list).
 Capture for stuck-at patterns uses scan_clk with test_mode 1 and scan_en 0.
 
 Every reset port is held high from before the first shift cycle until the last
@@ -326,10 +326,10 @@ test of its own.
 
 The block is signed off in functional and shift modes. Capture is timed by our
 own capture check (``make check-capture``, scan_clk at 40 ns, both corners),
-outside sign-off. On layout run 23 it gives a worst setup slack of +4.038 ns
-(slow, from rst_core_n into logic that reads the core reset) and a worst hold
-slack of +0.086 ns (fast, into a scan input in port A's express transmit
-buffer). Every reset tree keeps its 8.51 ns bound (Resets, above).
+outside sign-off. On layout run 24 it gives a worst setup slack of +4.161 ns
+(slow, from rst_core_n to a reset pin of port A's merge transmit words) and a
+worst hold slack of +0.092 ns (fast, into a scan input in port B's express
+transmit buffer). Every reset tree keeps its 8.51 ns bound (Resets, above).
 Held high through capture, as above, the resets make no path in a pattern. The chip's test timing should still
 confirm hold in capture at the chip's own clock skews.
 
@@ -370,9 +370,9 @@ TopMetal1 strap of the block that it crosses. The analysis feeds the block at
 those crossings, 440 points per net at y about 111 um and every 200 um above
 it (the supply points are written from the routed DEF by the project's supply
 point script). The supply is the kit's nominal 1.2 V core supply. With those
-feed points sign-offs 12 and 13 found a static IR drop of 0.085% (1.02 mV) on layout run 23
-with the functional workload (56.09 mW at the typical corner), and the shift
-workload (``make signoff-shift-power``) gave 0.043% (0.51 mV at 54.5 mW), both
+feed points sign-off 15 found a static IR drop of 0.103% (1.24 mV) on layout run 24
+with the functional workload (55.68 mW at the typical corner), and the shift
+workload (``make signoff-shift-power``) gave 0.042% (0.51 mV at 55.0 mW), both
 against a limit of 3% per rail. A coarser or partly connected chip grid needs
 a new IR analysis of the block.
 
@@ -383,9 +383,9 @@ points adds to it and must be held within the chip's own share of its budget.
 What was not checked or not signed off
 --------------------------------------
 
-Layout run 23 is signed off by sign-off 14, a run with the release bars from a
-clean clone of release 1.2 that gave SIGNOFF PASS with 32 checks (see the
-sign-off 14 record). The following were not run, not judged by sign-off, or
+Layout run 24 is signed off by sign-off 15, a run with the release bars from a
+clean clone of release 1.3 that gave SIGNOFF PASS with 32 checks (see the
+sign-off 15 record). The following were not run, not judged by sign-off, or
 are known to be open.
 
 ========================================= ==============================================================================
@@ -396,9 +396,10 @@ SRAM contents in DRC and LVS              The three SRAM types are black boxes t
 DRC extra rules                           Sign-off does not run the kit's extra rules on a block of over 10,000 cells,
                                           so it checks the main rules only (590 rules). One run with the extra rules
                                           (``make signoff-extra-drc``, 862 rules, 92 minutes at 4 jobs) on release
-                                          1.0's layout (layout run 20) found no marker. Layout run 23 has not been
-                                          run with them: a run beside sign-off 14 ran out of memory and was stopped.
-                                          The run is not part of the sign-off verdict.
+                                          1.0's layout (layout run 20) found no marker. Layout runs 23 and 24 have
+                                          not been run with them: they need about 21 GB at 4 jobs, which the
+                                          machine cannot spare beside a whole sign-off. The run is not part of the
+                                          sign-off verdict.
 Density                                   Density was not checked. The chip's fill and density check must cover the
                                           block.
 Capture-mode timing                       Timed by our own capture check only, not by sign-off (see Scan and test pins).
@@ -406,13 +407,13 @@ Reset logic in scan                       The resets are held high in shift and 
                                           the synchronizers' functional side or a reset net stuck high. Only the
                                           functional testbench exercises them (see Scan and test pins).
 Counter wrap                              Not exercised. The counters cannot be preloaded, so a wrap takes 2^32 events.
-Testbench run time                        The twelve testbench runs, test=selection among them, took 145 s in all
-                                          in sign-off 14, over sign-off's 40 s budget, which sign-off only notes. The
+Testbench run time                        The twelve testbench runs, test=selection among them, took 142 s in all
+                                          in sign-off 15, over sign-off's 40 s budget, which sign-off only notes. The
                                           simulator schedules arrays whose words sit on different gated clocks
                                           slowly.
 Verify failure run                        The 802.3br verify failure after three unanswered verify mPackets needs 3.3 ms
                                           of simulation and runs in CI (``make verify-failure``), not in sign-off, so
-                                          the verify attempt count mutant survives sign-off 14's mutant draw.
+                                          the verify attempt count mutant survives sign-off 15's mutant draw.
 Mutant survivors                          Four more survivors of that draw have no killing test: a tx_queues entry
                                           without its reset, the stream table wrapper's extra read during a write,
                                           mac_rx's packet_error on a flush or cut, and rx_writer's walker taking a
@@ -438,7 +439,7 @@ Typical corner of the views               The typical model has no chip-side con
                                           the typical mode files against flat timing. ``make
                                           check-view-constraints`` reads the typical mode files.
 Reset crosstalk                           The router's repair in the route stage, on global-route estimates, reported
-                                          4 reset tree nets that switching neighbours could flip (layout run 23). On
+                                          7 reset tree nets that switching neighbours could flip (layout run 24). On
                                           extracted wires in the ECO round it reported none. No check of sign-off
                                           covers glitches on reset nets.
 Insertion delays of the asynchronous      Our timing report lists only the RGMII flops of clk_tx, rxc_a and rxc_b, so

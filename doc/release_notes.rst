@@ -1,3 +1,134 @@
+tsn_controller release 1.3
+==========================
+
+Release 1.3 is release 1.2 with the reassembly wait of the receive merge
+mended, laid out again as layout run 24 in release 1.0's core, outline and
+pins. It is the design of commit 58f0f5f (RTL, flow, constraints, testbench
+and views). ``make signoff`` with the release bars in a clean clone of that
+commit (sign-off 15, runs/signoff_15_release.rst) rebuilt layout run 24 byte
+for byte and gave SIGNOFF PASS with 32 checks and all 63 faults caught. The
+record's figures were renewed on layout run 24 by a run of the checks that
+make them with ``--record``. Release 1.2 (commit e0701a4, below) stays
+buildable and named.
+
+What changed
+------------
+
+* After a reassembly error the preemptable receive context waits for the next
+  SMD-S keyed on the frame that was in progress, or on the SMD-C's own frame
+  when none was. Its later SMD-C are dropped without counting. An SMD-C of
+  any other frame during the wait is one more assembly error, and the wait
+  then belongs to its frame. Before, an SMD-C of another frame in the middle
+  of a frame keyed the wait on its own number, so the next SMD-C of the
+  discarded frame counted RX_ASSEMBLY_ERRORS a second time. The reference
+  model follows, and the specification, the interface's RX_ASSEMBLY_ERRORS
+  row and the model's decisions state the same rule.
+* The ECO round's SRAM clock step keeps its previous master in a variable of
+  its own. On the first trial of the new netlist it had overwritten the
+  round's table of cells, so the round routed every net again.
+* The route stage's late clock step works to a spread of 0.15 ns on global
+  routes (0.30 ns before) and passes over a leaf whose clock path has nothing
+  left to strengthen. Without this, clk_core insertion reached 2.710 ns (func)
+  and 2.756 ns (shift) at the slow corner.
+* The ECO round aims the SRAM clock slew at 0.30 ns (0.45 ns before). At
+  0.44 ns a macro's hold times grew to 1.1 ns, and the round's hold repair put
+  ten delay cells on its inputs, which then missed setup by 0.5 ns.
+
+The netlist has 99,700 logic cells and 26,957 registers. Layout run 24
+(runs/24_wait_key.rst) closes every timing and clock target in both modes at
+every corner after the ECO round, at 59.3% utilization.
+
+Testbench
+---------
+
+The errors run sends, on both ports at once, a 600-byte preemptable frame in
+four mPackets whose second carries SMD-C3 where frame 2's SMD-C belongs. It
+expects one RX_ASSEMBLY_ERRORS, four RX_FRAGMENTS and nothing delivered, then
+a good frame. On release 1.2 it counts two errors on each port. The faults
+check plants the old keying as ``wait_keyed_on_other_smd_c``. In sign-off
+15's bench check the twelve runs took 142 s in all, against sign-off's
+guidance of 40 s; this is not met and stays listed.
+
+Figures
+-------
+
+==========================================  ==============  ==============  ==============
+Worst slack, ns (sign-off 15)               slow            typical         fast
+==========================================  ==============  ==============  ==============
+setup, functional                           +0.064          +0.092          +0.113
+hold, functional                            +0.077          +0.144          +0.112
+recovery, functional                        +3.935          +5.546          +6.441
+removal, functional                         +2.213          +1.352          +0.882
+setup, shift                                +4.163          +5.749          +6.645
+hold, shift                                 +0.338          +0.201          +0.112
+setup, capture (our capture check)          +4.161
+hold, capture (our capture check)                                           +0.092
+==========================================  ==============  ==============  ==============
+
+==================================================  ====================================================
+Target                                              Result (layout run 24)
+==================================================  ====================================================
+clk_core 117.5 MHz, func and shift                  met at every corner (table above, sign-off 15)
+RGMII transmit lanes within ±300 ps of TXC          -211 to +125 ps slow, -84 to +56 ps fast
+RGMII receive setup and hold                        at least +600 ps setup and +524 ps hold
+TXC duty cycle 45 to 55%                            49.5 to 50.9% slow, 49.8 to 50.4% fast
+Port flop skew ≤ 150 ps                             func 128 ps slow, 53 ps fast; shift 139 ps slow,
+                                                    64 ps fast
+clk_core skew ≤ 0.6 ns                              0.456 ns slow, 0.179 ns fast
+clk_core insertion delay ≤ 2.7 ns                   func 2.634 ns slow, 1.036 ns fast; shift 2.680 ns
+                                                    slow, 1.057 ns fast
+Reset recovery, removal and capture bound ≥ 2 ns    at least +2.178 ns (removal, rxa), slow corner
+Clock gate enables, both modes, both corners        setup at least +0.849 ns, hold at least +0.220 ns
+SRAM read and input hold                            read at least +0.928 ns slow, hold at least
+                                                    +0.164 ns fast
+Power, functional workload (typical)                55.68 mW (goal at most 68 mW)
+Power, shift workload (typical)                     55.0 mW
+Static IR drop ≤ 3% per rail                        0.103% (1.24 mV) functional, 0.042% (0.51 mV) shift
+Utilization                                         missed: 59.3% routed, in release 1.0's core
+DRC and LVS                                         pass, main rules (sign-off 15)
+Cells, about 95,000 (ceiling 190,000)               99,700 logic cells in the synthesized netlist; 26,957 registers
+Die area at most 6.9 mm²                            6.75 mm², release 1.0's outline and pins
+Line rate on both ports                             100% in the workload run
+Test coverage, mutants                              coverage passes; mutants 28 of 30 in all, 17 of 20 in control (sign-off 15)
+==================================================  ====================================================
+
+Views
+-----
+
+``make views THREADS=8`` rebuilds every view into ``build/views``; the small
+ones are committed in ``views/`` and compared by sign-off's rebuilt check. The
+large ones of layout run 24 have these SHA-256 sums.
+
+==================================  ==================================================================
+File                                SHA-256
+==================================  ==================================================================
+``tsn_controller.gds``              ``3e53f0d21cf9bec7458450de71b4154023483fd3a4eba6837c52e61aa8f3f3d6``
+``tsn_controller.v``                ``e00d34e01a54da6097644b32312e4d3d9aa519652c6a5f64eed17fa8579e8005``
+``tsn_controller_slow.spef``        ``fd87534d87b6f395cbce7b4c73b7d4109cc45bf78000c2355753a46ad4ffa81a``
+``tsn_controller_typ.spef``         ``c3ccaec84d03b5e8f24b9a982b8b6b9ad28c4a5589c722cc8bedcf851641b5d6``
+``tsn_controller_fast.spef``        ``50d7c313ddeb35860757c2a759496ad306b5604bb13c5dbf5b798e86cc4c2c8d``
+==================================  ==================================================================
+
+Open
+----
+
+These items are listed in signoff/pending with their reasons.
+
+* ``utilization``: 59.3% routed against 56%, in release 1.0's core. The
+  mends of release 1.2 added about 9,700 cells, and 56% would take the die
+  over its 6.9 mm² goal.
+* ``verify_failure``, ``meter_vectors``, ``timestamp_set_cycle``,
+  ``untested_rules``, ``rxc_slow_fault``, ``workload_tx_lengths`` and
+  ``mac_survivors``, as at release 1.2.
+
+One planted fault of release 1.2's mends is outside sign-off's faults list:
+``short_piece_rereads`` is caught only by the gate latency assertion, which
+stops the simulator. A frame already taken when the time of day steps forward
+can still cross its gate's close. The ECO round's hold repair reads hold
+misses at SRAM inputs (up to 0.96 ns on layout run 24) that our timer does
+not see on the same edits; the round ends clean, and the cause is not known.
+
+
 tsn_controller release 1.2
 ==========================
 
@@ -11,9 +142,8 @@ byte and gave SIGNOFF PASS with 32 checks and all 62 faults caught, and its
 figures equal those that a whole run with ``--record`` on the same layout
 (sign-off 12) wrote. The same run in the working tree at commit 9da1ce4,
 before the selection run's last-boundary sweep on both ports and its fault,
-also passed (sign-off 13). The commits after e0701a4 add records only.
-Release 1.1
-(commit 4ea199b, below) stays buildable and named.
+also passed (sign-off 13). Release 1.1 (commit 4ea199b, below) stays
+buildable and named.
 
 What changed
 ------------

@@ -35,6 +35,7 @@ failed and what went unchecked.
 21  53504b0             eco          0.000       0.000     0.000   0          0    2.62      56.9   whole run, sign-off 07   e21d037
 22  53504b0             eco          0.000       0.000     0.000   0          0    2.60      56.6   whole runs 08 and 09     fc24ffd
 23  2e0d509             eco          0.000       0.000     0.000   0          0    2.78      59.3   whole runs 12 to 14      b226215
+24  296c090             eco          0.000       0.000     0.000   0          0    2.78      59.3   whole run, sign-off 15   b5bf431
 ==  ==================  ===========  ==========  ========  ======  =========  ===  ========  =====  =======================  =========
 
 "fp" marks a cell area taken at the floorplan, after the scan swap. Run 01's
@@ -78,6 +79,8 @@ Records
 * signoff_12_record.rst (sign-off 12, layout run 23)
 * signoff_13_release.rst (sign-off 13, layout run 23)
 * signoff_14_release.rst (sign-off 14, release 1.2, layout run 23)
+* 24_wait_key.rst (layout run 24)
+* signoff_15_release.rst (sign-off 15, release 1.3, layout run 24, and the record run before it)
 
 Whole sign-off runs
 -------------------
@@ -99,6 +102,7 @@ Whole sign-off runs
 12  6_eco of layout run 23     30, FAIL faults   +0.057           +0.078          signoff_12_record.rst
 13  6_eco of layout run 23     32 PASS, release  +0.057           +0.078          signoff_13_release.rst
 14  clean clone of e0701a4     32 PASS, release  +0.057           +0.078          signoff_14_release.rst
+15  clean clone of 58f0f5f     32 PASS, release  +0.064           +0.077          signoff_15_release.rst
 ==  =========================  ================  ===============  ==============  ==================================
 
 The per-lane RGMII tables of the second are in rgmii_lanes_550b191.rst, those of
@@ -138,3 +142,15 @@ Sign-off 13 is make signoff with --release in the working tree at commit 9da1ce4
 SIGNOFF PASS with 32 checks and figures equal to signoff.csv. Sign-off 14 is release 1.2: make signoff with
 --release in a clean clone of e0701a4, which rebuilt layout run 23 byte for byte and gave SIGNOFF PASS with 62
 faults caught.
+
+Layout run 24 is the RTL of commit 296c090, with the reassembly wait of the receive merge mended, through the flow
+of commit b5bf431: run 23's flow with the ECO round's table kept, the route stage's late clock step at a spread of
+0.15 ns that passes over exhausted leaves, and the ECO round's SRAM clock slew aimed at 0.30 ns. Its record, with
+the four trials before it, is 24_wait_key.rst. Its utilization of 59.3% misses the 56% target, listed in
+signoff/pending.
+
+Sign-off 15 is release 1.3. Before it, the checks that make the record's figures ran with --record on layout run
+24 in the working tree at commit 7b3e62e (size, placement, routing, slack, power, constrained, exceptions and
+bench), since the wire length had grown by 2.3%, and renewed signoff.csv, committed as 58f0f5f. Sign-off 15 is
+make signoff with --release in a clean clone of 58f0f5f, which rebuilt layout run 24 byte for byte. A first
+start of the same run on 7b3e62e was stopped in its bench check once the partial run had shown the wire length.

@@ -11,104 +11,91 @@ the gate lists and the stream table.
 
 ## Status
 
-The working tree holds release 1.2, commit e0701a4: release 1.1 with its transmission selection, gate control
-and two receive faults mended, laid out again as layout run 23 ([runs/23_mended_rtl.rst](runs/23_mended_rtl.rst)).
-It is **signed off**. `make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_OPTIONS=--release` in a clean clone of
-e0701a4 rebuilt layout run 23 byte for byte and gave **SIGNOFF PASS** with 32 checks (sign-off 14,
-[runs/signoff_14_release.rst](runs/signoff_14_release.rst)): timing in both modes at every corner, DRC, LVS, IR,
-power, bench, coverage, gatesim, mutants (28 of 30 caught in all, 17 of 20 in control), all 62 faults, goals and
-the record, whose figures sign-off 12, a whole run with `--record` on the same layout
-([runs/signoff_12_record.rst](runs/signoff_12_record.rst)), wrote. The same command in the working tree at
-9da1ce4, before the selection run's last-boundary sweep on both ports and its fault, also gave SIGNOFF PASS
-(sign-off 13, [runs/signoff_13_release.rst](runs/signoff_13_release.rst)). Sign-off 12 itself ended in SIGNOFF
-FAIL on one fault entry whose expected words named layout run 22's chain length, since corrected. The commits
-after e0701a4 add records only.
+The working tree holds release 1.3, commit 58f0f5f: release 1.2 with the receive merge's reassembly wait
+mended, laid out again as layout run 24 ([runs/24_wait_key.rst](runs/24_wait_key.rst)). It is **signed off**.
+`make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_OPTIONS=--release` in a clean clone of 58f0f5f rebuilt layout
+run 24 byte for byte and gave **SIGNOFF PASS** with 32 checks (sign-off 15,
+[runs/signoff_15_release.rst](runs/signoff_15_release.rst)): timing in both modes at every corner, DRC, LVS, IR,
+power, bench, coverage, gatesim, mutants (28 of 30 caught in all, 17 of 20 in control), all 63 faults, goals and the record. The record's figures in
+[runs/signoff.csv](runs/signoff.csv) were renewed on layout run 24 by `signoff run --only
+size,placement,routing,slack,power,constrained,exceptions,bench --record`, since the wire length had grown by 2.3%.
+The commits after 58f0f5f add records and documents only.
 
-The mends, each with a case of the bench's new selection run (or of the errors and resets runs) that failed on
-release 1.1 and passes now:
+The mend: after a reassembly error the preemptable receive context waits for the next SMD-S keyed on the frame
+that was in progress, or on the SMD-C's own frame when none was. Before, an SMD-C of another frame in the middle
+of a frame keyed the wait on its own number, so the next SMD-C of the discarded frame counted a second
+RX_ASSEMBLY_ERRORS. The errors run sends that case on both ports and failed on release 1.2; the reference model
+follows, and the planted fault `wait_keyed_on_other_smd_c` restores the old keying. The specification, the
+interface's RX_ASSEMBLY_ERRORS row and the model's decisions state the same rule.
 
-* The head check discards exactly the frames that the fit check can never pass in the longest window of their
-  class, with the fit check's 160 ns margin, which the specification now states. Before, a head frame up to
-  about 13 byte times shorter than its window was neither sent nor discarded and held its queue for ever.
-* A held preemptable rest that no window of its class can take is dropped between mPackets and counted in
-  TX_ABORTED, so it no longer holds the port's preemptable path for ever.
-* Offers pause after every mPacket start (a resumed fragment, a verify or respond mPacket), owed bytes take a
-  boundary two bytes away or less as passed, and no verify or respond mPacket starts in the cycle of an express
-  take, so no express frame is checked against stale owed bytes and overruns its gate.
-* After a forward step of the time of day, a late switch loads no time to close and the scan started there loads
-  the exact one; disabling the gates clears every close; and the entry behind an entry cut by a cycle end or a
-  change is kept ready, so a piece of a few ns still switches within the 5-cycle gate latency.
-* RX_ASSEMBLY_ERRORS counts a frame's reassembly error once, and after a receive reset released in mid-frame
-  rgmii_rx waits for a real sample of an idle line.
-
-The hand-off views now stand alone: the SDC of each mode at each corner names its reference registers and
-figures, and the chip-side SDCs of the slow and fast models give each transmit lane its shared-clock credit, so
-the model times every lane as the lane table does (`make check-model`, no credit taken off;
-`make check-view-constraints`). The interface and specification documents were corrected where a reader had to
-guess or read something the design does not do.
+The new layout also mends the flow. The ECO round's SRAM clock step no longer overwrites the round's table of
+cells, which had made one trial route every net again; the route stage's late clock step takes a tighter spread
+and passes over leaves it cannot improve, which brought clk_core insertion under 2.7 ns again; and the ECO round
+aims the SRAM clock slew at 0.30 ns, which keeps its hold repair off the macro inputs' setup paths. The ECO round
+stays a stage of the flow (`flow/eco.tcl`, `flow/eco_edits.tcl`), written as rules that find their objects by
+query, so no ECO script or metal patch of an earlier layout is left out of the new one.
 
 What stays open:
 
-* Utilization is 59.3% routed (56.6% placed) against the specification's 56%, because the mends added about
-  9,700 cells (99,957 logic cells) and the core keeps release 1.0's outline and pins; 56% would take the die over
-  its 6.9 mm2 goal. The target and floorplan checks pass on this listed miss only.
+* Utilization is 59.3% routed (56.6% placed) against the specification's 56%, because the mends of release 1.2
+  added about 9,700 cells (99,700 logic cells now) and the core keeps release 1.0's outline and pins; 56% would
+  take the die over its 6.9 mm2 goal. The target and floorplan checks pass on this listed miss only.
 * The planted fault `short_piece_rereads` is outside sign-off's faults list, because it is caught only by the
-  gate latency assertion, which stops the simulator. `boundary_at_two_bytes` is now caught by the selection run's
-  last-boundary sweep on both ports and is in the list (commit faf6257, signed off by sign-off 14).
+  gate latency assertion, which stops the simulator.
 * A frame already taken when the time of day steps forward can still cross its gate's close.
+* The ECO round's hold repair reads hold misses at SRAM inputs that our timer does not see on the same edits
+  (up to 0.96 ns on layout run 24); the round ends clean, but the cause is not known.
 * The rest of [signoff/pending](signoff/pending), each with its reason, and the release notes' open items.
 
-No ECO script or metal patch of release 1.1 is left out of the new layout: the ECO round is a stage of the flow
-(`flow/eco.tcl`, `flow/eco_edits.tcl`), written as rules that find their objects by query, and it ran on layout
-run 23 as on run 22.
-
-Release 1.1 is commit 4ea199b: a whole run with `--record` on layout run 22 (sign-off 10,
-[runs/signoff_08_10_record.rst](runs/signoff_08_10_record.rst)) and `make signoff THREADS=8
-SIGNOFF_OPTIONS=--release` from a clean clone of that commit (sign-off 11,
+Release 1.2 is commit e0701a4, signed off by sign-off 14 on layout run 23
+([runs/signoff_14_release.rst](runs/signoff_14_release.rst)); its mends of transmission selection, gate control
+and two receive faults are listed in the release notes. Release 1.1 is commit 4ea199b: a whole run with
+`--record` on layout run 22 (sign-off 10, [runs/signoff_08_10_record.rst](runs/signoff_08_10_record.rst)) and
+`make signoff THREADS=8 SIGNOFF_OPTIONS=--release` from a clean clone of that commit (sign-off 11,
 [runs/signoff_11_release.rst](runs/signoff_11_release.rst)) both ended in **SIGNOFF PASS**. It recovered the power
 of release 1.0 (51.43 mW against 97.5 mW) with clock gates and a buf_2 clock tree, and planned each reset
 domain's tree ([runs/power_1_1.rst](runs/power_1_1.rst), [runs/reset_trees_run22.rst](runs/reset_trees_run22.rst));
 its netlist is proved equal to release 1.0's register by register, clock gates taken as enables (`make
-equiv-release`, not run on the mended netlist, whose function differs by design). Release 1.0 is commit 3f7127b, signed off
-by sign-offs 04 to 06 on layout run 20. The repository keeps no tags, so releases are named by commit.
+equiv-release`, not run on the mended netlists, whose function differs by design). Release 1.0 is commit 3f7127b,
+signed off by sign-offs 04 to 06 on layout run 20. The repository keeps no tags, so releases are named by commit.
 
 RTL freeze is declared at commit 550b191. Changes since, each with the report, review or failing test that gave
 its reason in its commit: register stages for the placed-timing target, fixed selects that the mutant check's
 netlist front end misread, two gate control fixes and the gate latency assertion (release 1.0); the clock gates
 of each unit and the gates above the entry tables, each naming the power report of release 1.0 (release 1.1);
-and the mends above, each naming the bench case that failed, with the disable fix named from a reading of the
-keep-ready path.
+the mends of release 1.2, each naming the bench case that failed, with the disable fix named from a reading of the
+keep-ready path; and the reassembly wait of release 1.3, naming the errors run's case that failed.
 
-| Target (specification) | Measured on layout run 23 | Where from |
+| Target (specification) | Measured on layout run 24 | Where from |
 |---|---|---|
-| Clock 117.5 MHz (8.51 ns), func and shift, slow, typical and fast corners, 5% OCV | setup and hold met in both modes at every corner, worst setup +0.057 ns (slow, RGMII txd_b), worst hold +0.078 ns (slow, txd_a) | sign-offs 12 to 14, slack |
-| Placed WNS within 5% of the period (-0.43 ns), slow corner, func | -0.087 ns | layout run 23, place report |
-| RGMII transmit lanes within ±0.3 ns of TXC at both corners | -209 to +134 ps slow, -83 to +60 ps fast (window -250 to +150 ps, with the common-path credit) | layout run 23, our lane check; views/rgmii_lanes.rst |
-| RGMII receive lanes captured with positive setup and hold at both corners | at least +537 ps setup and +515 ps hold | layout run 23, our lane check |
-| TXC duty cycle 45 to 55% | 49.5 to 50.9% slow, 49.8 to 50.4% fast | layout run 23, our target check |
-| Skew among each port's launch or capture flops ≤ 150 ps, both modes | func: 124 ps slow, 51 ps fast; shift: 147 ps slow, 66 ps fast | layout run 23, our target check |
-| clk_core skew ≤ 0.6 ns (SRAM clock pins included), both modes | 0.337 ns slow, 0.153 ns fast | layout run 23, our target check |
-| clk_core insertion delay ≤ 2.7 ns, both modes | func: 2.614 ns slow, 1.044 ns fast; shift (from scan_clk): 2.655 ns slow, 1.063 ns fast | layout run 23, our target check |
-| clk_bus balanced to clk_core within 0.2 ns (plan), anchored on the clk_core registers | inside the register range at both corners (-0.050 ns slow, +0.009 ns fast) | layout run 23, our target check |
-| clk_bus delivered within 0.1 ns of clk_core (integration notes) | timed as inter-clock uncertainty both ways: setup +0.855 ns (slow), hold +0.237 ns (fast) | layout run 23, our flat timing ([runs/23_mended_rtl.rst](runs/23_mended_rtl.rst)) |
-| Reset recovery, removal and capture bound at least +2.0 ns, slow corner, func | recovery at least +4.270 ns, removal at least +2.125 ns, capture bound at least +4.461 ns | layout run 23, `make check-reset-trees` |
-| Scan capture timing (test_mode 1, scan_en 0, 40 ns) | worst setup +4.038 ns (slow), worst hold +0.086 ns (fast) | layout run 23, our capture check |
-| SRAM read and input hold (review finding R19) | read at least +0.807 ns slow, input hold at least +0.187 ns fast, SRAM clocks 0.071 to 0.208 ns ahead of the register mean | layout run 23, SRAM slack report |
-| Clock gate enables timed at every corner in both modes | worst setup +0.856 ns (slow, func), worst hold +0.252 ns (fast), 1,262 gates | layout run 23, `make report-gate-enables` |
-| Clocks: built trees, slew, registers at ports near their mean (sign-off clocks), both modes | pass | sign-offs 12 to 14, clocks and electrical |
-| Utilization 56% (the rule that sized the core) | **missed**: 59.3% routed (56.6% placed) in release 1.0's core, listed in [signoff/pending](signoff/pending) | layout run 23, our target check |
-| Static IR drop ≤ 3% per rail, func workload | 0.085% (1.02 mV), fed where an assumed chip TopMetal2 grid of 200 um pitch crosses the TopMetal1 straps | sign-offs 12 to 14, ir |
-| Static IR drop ≤ 3% per rail and power, shift workload | 54.5 mW over 1,000 shift cycles at 25 MHz; IR drop 0.043% (0.51 mV) | make signoff-shift-power on layout run 23 |
-| Power (workload run, typical corner), goal at most 68 mW | 56.09 mW (51.43 mW at release 1.1) | sign-offs 12 to 14, power and goals |
-| DRC (no waiver) and LVS | pass (main rules; density and extra rules not run) | sign-offs 12 to 14, drc, lvs |
-| Line rate on both ports both ways (FIGURE line_rate_pct 100) | 100 in the workload run (goal passes) | sign-offs 12 to 14, bench and goals |
-| Cells about 95,000 (planned size; sign-off ceiling 190,000) | 99,957 logic cells in the synthesized netlist, 26,957 registers | synthesis; sign-offs 12 to 14, size |
-| Die area at most 6.9 mm2 (goal) | 6.75 mm2 (3,068.16 x 2,199.96 um, release 1.0's outline) | sign-offs 12 to 14, goals |
+| Clock 117.5 MHz (8.51 ns), func and shift, slow, typical and fast corners, 5% OCV | setup and hold met in both modes at every corner, worst setup +0.064 ns (slow, RGMII txd_a), worst hold +0.077 ns (slow, txd_b) | sign-off 15, slack |
+| Placed WNS within 5% of the period (-0.43 ns), slow corner, func | -0.128 ns | layout run 24, place report |
+| RGMII transmit lanes within ±0.3 ns of TXC at both corners | -211 to +125 ps slow, -84 to +56 ps fast (window -250 to +150 ps, with the common-path credit) | layout run 24, our lane check; views/rgmii_lanes.rst |
+| RGMII receive lanes captured with positive setup and hold at both corners | at least +600 ps setup and +524 ps hold | layout run 24, our lane check |
+| TXC duty cycle 45 to 55% | 49.5 to 50.9% slow, 49.8 to 50.4% fast | layout run 24, our target check |
+| Skew among each port's launch or capture flops ≤ 150 ps, both modes | func: 128 ps slow, 53 ps fast; shift: 139 ps slow, 64 ps fast | layout run 24, our target check |
+| clk_core skew ≤ 0.6 ns (SRAM clock pins included), both modes | 0.456 ns slow, 0.179 ns fast | layout run 24, our target check |
+| clk_core insertion delay ≤ 2.7 ns, both modes | func: 2.634 ns slow, 1.036 ns fast; shift (from scan_clk): 2.680 ns slow, 1.057 ns fast | layout run 24, our target check |
+| clk_bus balanced to clk_core within 0.2 ns (plan), anchored on the clk_core registers | inside the register range at the slow corner (-0.019 ns), 0.042 ns past it at the fast corner | layout run 24, our target check |
+| clk_bus delivered within 0.1 ns of clk_core (integration notes) | timed as inter-clock uncertainty both ways: setup +0.947 ns (slow), hold +0.346 ns (fast) | layout run 24, our flat timing ([runs/24_wait_key.rst](runs/24_wait_key.rst)) |
+| Reset recovery, removal and capture bound at least +2.0 ns, slow corner, func | recovery at least +3.880 ns, removal at least +2.178 ns, capture bound at least +4.161 ns | layout run 24, `make check-reset-trees` |
+| Scan capture timing (test_mode 1, scan_en 0, 40 ns) | worst setup +4.161 ns (slow), worst hold +0.092 ns (fast) | layout run 24, our capture check |
+| SRAM read and input hold (review finding R19) | read at least +0.928 ns slow, input hold at least +0.164 ns fast, SRAM clocks 0.088 to 0.266 ns ahead of the register mean | layout run 24, SRAM slack report |
+| Clock gate enables timed at every corner in both modes | worst setup +0.849 ns (slow, func), worst hold +0.220 ns (fast), 1,262 gates | layout run 24, `make report-gate-enables` |
+| Clocks: built trees, slew, registers at ports near their mean (sign-off clocks), both modes | pass | sign-off 15, clocks and electrical |
+| Utilization 56% (the rule that sized the core) | **missed**: 59.3% routed (56.6% placed) in release 1.0's core, listed in [signoff/pending](signoff/pending) | layout run 24, our target check |
+| Static IR drop ≤ 3% per rail, func workload | 0.103% (1.24 mV), fed where an assumed chip TopMetal2 grid of 200 um pitch crosses the TopMetal1 straps | sign-off 15, ir |
+| Static IR drop ≤ 3% per rail and power, shift workload | 55.0 mW over 1,000 shift cycles at 25 MHz; IR drop 0.042% (0.51 mV) | make signoff-shift-power on layout run 24 |
+| Power (workload run, typical corner), goal at most 68 mW | 55.68 mW (56.09 mW at release 1.2) | sign-off 15, power and goals |
+| DRC (no waiver) and LVS | pass (main rules; density and extra rules not run) | sign-off 15, drc, lvs |
+| Line rate on both ports both ways (FIGURE line_rate_pct 100) | 100 in the workload run (goal passes) | sign-off 15, bench and goals |
+| Cells about 95,000 (planned size; sign-off ceiling 190,000) | 99,700 logic cells in the synthesized netlist, 26,957 registers | synthesis; sign-off 15, size |
+| Die area at most 6.9 mm2 (goal) | 6.75 mm2 (3,068.16 x 2,199.96 um, release 1.0's outline) | sign-off 15, goals |
 
 The planned size is about 95,000 cells. The first estimate of about 31,000 did not hold for the specified
 function (the registers alone come to about 25,000), and the specification's size was corrected to the
-synthesized count at QUEUE_DEPTH 4, with sign-off's ceiling at twice it (190,000 cells). The mends of layout run 23
-brought the netlist to 99,957 logic cells, over the planned size and well under the ceiling. QUEUE_DEPTH stays at
+synthesized count at QUEUE_DEPTH 4, with sign-off's ceiling at twice it (190,000 cells). The mends of release 1.2
+brought the netlist to 99,957 logic cells and release 1.3 has 99,700, over the planned size and well under the ceiling. QUEUE_DEPTH stays at
 the bottom of its range (4), and nothing is cut or padded for the count; [runs/sizing.rst](runs/sizing.rst) has the
 counts. The die, 3,069 x 2,200 um (6.75 mm2), lies inside the specification's die-area goal of 6.9 mm2.
 
@@ -120,7 +107,7 @@ counts. The die, 3,069 x 2,200 um (6.75 mm2), lies inside the specification's di
 | [doc/interface.rst](doc/interface.rst) | ports, frame formats, register map, ordering and reset behaviour, as verified |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration |
 | [doc/design_review.rst](doc/design_review.rst) | review findings of the plan, their fixes and what covers them |
-| [doc/release_notes.rst](doc/release_notes.rst) | release 1.2 (the mends), release 1.1 (power by group before and after, what changed and why) and release 1.0: views and their SHA-256 sums, figures at every corner and mode, open items, limitations |
+| [doc/release_notes.rst](doc/release_notes.rst) | release 1.3 (the reassembly wait), release 1.2 (the mends), release 1.1 (power by group before and after, what changed and why) and release 1.0: views and their SHA-256 sums, figures at every corner and mode, open items, limitations |
 | [views/](views/) | the committed hand-off views (LEF, Liberty, SDCs, scan description, lane tables) |
 | [runs/](runs/) | the table of layout and sign-off runs and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | the synthesis, layout, simulation and equivalence tools, their versions and which step each runs |
